@@ -64,10 +64,13 @@ set macro_pitch_y [common_pitch $row_height [layer_pitch M4]]
 
 lassign [macro_size [lindex $slices 0]] slice_width slice_height
 lassign $slice_channel channel_min channel_max
-set channel_min [expr {ceil($channel_min / $slice_pitch_x - 1e-6) * $slice_pitch_x}]
-set channel_max [expr {floor($channel_max / $slice_pitch_x + 1e-6) * $slice_pitch_x}]
+# The slice is not a whole number of pitches wide, so the step from one slice
+# to the next is snapped, not the channel. Every copy then keeps its pins on
+# the top's tracks (run 012).
+set stride_min [expr {ceil(($slice_width + $channel_min) / $slice_pitch_x - 1e-6) * $slice_pitch_x}]
+set stride_max [expr {floor(($slice_width + $channel_max) / $slice_pitch_x + 1e-6) * $slice_pitch_x}]
 # One pitch more, since the row snaps to the pitch from the die origin.
-set slices_width [expr {4 * $slice_width + 3 * $channel_min + $slice_pitch_x}]
+set slices_width [expr {3 * $stride_min + $slice_width + $slice_pitch_x}]
 
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 if {$core_width < $slices_width} {
@@ -79,14 +82,18 @@ set core_x0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 
 # Slice row, centred, channels within their limits
-set channel [expr {floor(($core_width - 4 * $slice_width) / 3.0 / $slice_pitch_x + 1e-6) * $slice_pitch_x}]
-set channel [expr {min($channel_max, $channel)}]
-set row_width [expr {4 * $slice_width + 3 * $channel}]
+set stride [expr {floor(($core_width - $slice_width) / 3.0 / $slice_pitch_x + 1e-6) * $slice_pitch_x}]
+set stride [expr {min($stride_max, $stride)}]
+set channel [expr {$stride - $slice_width}]
+set row_width [expr {3 * $stride + $slice_width}]
 set slice_x [snap [expr {$core_x0 + ($core_width - $row_width) / 2.0 + $slice_pitch_x - 1e-6}] 0 $slice_pitch_x]
+if {$slice_x + $row_width > $core_x1 + 1e-6} {
+  flow_fail [format "slice row of %.3f um does not fit the core from x = %.3f um" $row_width $slice_x]
+}
 set slice_positions {}
 foreach inst $slices {
   lappend slice_positions $slice_x
-  set slice_x [expr {$slice_x + $slice_width + $channel}]
+  set slice_x [expr {$slice_x + $stride}]
 }
 
 # Data macros: low halves in the west half and high halves in the east half,
@@ -245,6 +252,47 @@ set slice_y [snap [expr {$core_y1 - $north_margin - $slice_height}] 0 $slice_pit
 foreach inst $slices x $slice_positions {
   place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0 -exact
 }
+
+# Slice pins on the top's tracks
+# A copy whose pins fall between tracks leaves some of them without an access
+# point, and the detailed router stops (DRT-0073, run 010).
+set off_track {}
+foreach grid [[ord::get_db_block] getTrackGrids] {
+  set layer_name [[$grid getTechLayer] getName]
+  if {[$grid getNumGridPatternsX] > 0} {
+    set track_x($layer_name) [$grid getGridPatternX 0]
+  }
+  if {[$grid getNumGridPatternsY] > 0} {
+    set track_y($layer_name) [$grid getGridPatternY 0]
+  }
+}
+foreach inst $slices {
+  lassign [$inst getLocation] origin_x origin_y
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer_name [[$box getTechLayer] getName]
+        if {[[$box getTechLayer] getDirection] eq "VERTICAL"} {
+          set centre [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}]
+          lassign $track_x($layer_name) start count step
+        } else {
+          set centre [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]
+          lassign $track_y($layer_name) start count step
+        }
+        if {($centre - $start) % $step != 0} {
+          lappend off_track "[$inst getName]/[[$iterm getMTerm] getName] ($layer_name)"
+        }
+      }
+    }
+  }
+}
+if {[llength $off_track] > 0} {
+  flow_fail "[llength $off_track] slice pins off the top's tracks, first [lindex $off_track 0]"
+}
+puts "Slice pins: all on the top's tracks"
 
 # Keep-outs close the channels, and the gap to the core edge when it is too
 # narrow for tapped rows. A keep-out is stored as a box, so it is the same on
