@@ -8,7 +8,8 @@ source flow/procs.tcl
 source flow/$level.cfg.tcl
 set_thread_count $::env(THREADS)
 
-load_design $build_dir/5_2_route.odb
+# The slice's routed database goes through the timing repair first.
+load_design $build_dir/[env_or FINAL_INPUT 5_2_route].odb
 
 set ::clock_tree_built 1
 read_constraints $sdc_func $build_dir/6_final.sdc.log

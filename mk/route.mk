@@ -27,6 +27,14 @@ TRUNK_LAYERS            = $(TRUNK_LAYERS_$(LEVEL))
 ROUTE_ENV_trs_slice     = ROUTE_REPAIR=0 ROUTE_DRT_ITERATIONS=2
 ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=5 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0
 
+# The slice's routed database gets a timing repair, routed incrementally, on
+# its extracted parasitics (run 012). The router's passes are capped as in
+# the route stage.
+ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=2
+FINAL_INPUT_trs_slice   = 5_3_eco
+FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
+FINAL_NEEDS             = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
+
 # The top balances its registers to the slice's mean insertion.
 CTS_INPUTS_trs_top      = flow/cts_slices.tcl $(BUILD)/trs_slice/5_1_cts.latency.tcl
 CLOCK_PORTS            ?= core_clk
@@ -34,8 +42,8 @@ PIN_ACCESS_UM          ?= 0.5
 
 export CTS_INPUT TRUNK_LAYERS PYTHON
 
-.PHONY: cts route final route-trial picture-final check-clock-layers test-check-clock-layers \
-        cts-slice route-slice final-slice check-clock-layers-slice \
+.PHONY: cts route eco final route-trial picture-final check-clock-layers test-check-clock-layers \
+        cts-slice route-slice eco-slice final-slice check-clock-layers-slice \
         cts-top route-top final-top check-clock-layers-top
 
 # ============================================================================
@@ -54,10 +62,16 @@ route: cts
 	    $(ROUTE_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) $(call run_openroad,flow/route.tcl,$(PNR_DIR)/5_2_route.log))
 	@sed -n '/^Detailed route/,/^tns max/p' $(PNR_DIR)/5_2_route.rpt
 
-final: route
+eco: route
+	$(call stamped,timing repair $(LEVEL),$(PNR_DIR)/5_3_eco.stamp,\
+	    $(PNR_INPUTS) flow/eco.tcl $(PNR_DIR)/5_2_route.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(ECO_ENV_$(LEVEL))),\
+	    $(ECO_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) $(call run_openroad,flow/eco.tcl,$(PNR_DIR)/5_3_eco.log))
+	@sed -n '/^Before repair/,$$p' $(PNR_DIR)/5_3_eco.rpt
+
+final: $(FINAL_NEEDS)
 	$(call stamped,final $(LEVEL),$(PNR_DIR)/6_final.stamp,\
-	    $(PNR_INPUTS) flow/final.tcl flow/stream.py $(PNR_DIR)/5_2_route.stamp constraints/$(LEVEL).func.sdc,$(LEVEL) $(PYTHON),\
-	    $(call run_openroad,flow/final.tcl,$(PNR_DIR)/6_final.log))
+	    $(PNR_INPUTS) flow/final.tcl flow/stream.py $(PNR_DIR)/$(FINAL_INPUT).stamp constraints/$(LEVEL).func.sdc,$(LEVEL) $(PYTHON) $(FINAL_INPUT),\
+	    FINAL_INPUT=$(FINAL_INPUT) $(call run_openroad,flow/final.tcl,$(PNR_DIR)/6_final.log))
 	@sed -n '/^Final/,/^tns max/p' $(PNR_DIR)/6_final.rpt
 
 # ============================================================================
@@ -106,7 +120,7 @@ test-check-clock-layers:
 # Per-level names
 # ============================================================================
 
-cts-slice route-slice final-slice check-clock-layers-slice:
+cts-slice route-slice eco-slice final-slice check-clock-layers-slice:
 	$(MAKE) --no-print-directory $(patsubst %-slice,%,$@) LEVEL=trs_slice
 
 cts-top route-top final-top check-clock-layers-top:

@@ -1,0 +1,192 @@
+# ------------------------------------------------------------------------------
+# eco.tcl : timing repair on the routed database
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/procs.tcl
+
+source flow/$level.cfg.tcl
+set_thread_count $::env(THREADS)
+
+set trunk_layers [env_or TRUNK_LAYERS {M5 M6}]
+
+load_design $build_dir/5_2_route.odb
+
+set ::clock_tree_built 1
+read_constraints $sdc_func $build_dir/5_3_eco.sdc.log
+
+set block [ord::get_db_block]
+set report $build_dir/5_3_eco.rpt
+file delete $report
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set_wire_rc -clock -layer [lindex $trunk_layers 0]
+
+# ------------------------------------------------------------------------------
+# Extracted timing before the repair
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco.before.spef
+foreach corner {SS_aged TT FF} {
+  read_spef -corner $corner $build_dir/5_3_eco.before.spef
+}
+tee -file $report -append -quiet {puts "Before repair, extracted parasitics"}
+tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -digits 1}
+tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+# Counts only: a list of violators runs to over a thousand pins.
+set channel [open $report a]
+puts $channel "max slew violations  [sta::max_slew_violation_count]"
+puts $channel "max cap violations   [sta::max_capacitance_violation_count]"
+close $channel
+
+# ------------------------------------------------------------------------------
+# Cells and nets before the repair
+# ------------------------------------------------------------------------------
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# The incremental global route keeps the routed guides of untouched nets and
+# gives the repaired nets new ones. Unchanged nets keep their extracted
+# parasitics, and the resizer estimates those it changes.
+global_route -start_incremental
+
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_dont_use $delay_cells
+
+# Only new and resized cells move, so the wiring of the rest stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement -max_displacement {30 30}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $build_dir/5_3_eco.check_placement.rpt
+if {[file exists $build_dir/5_3_eco.check_placement.rpt] &&
+    [file size $build_dir/5_3_eco.check_placement.rpt] > 0} {
+  flow_fail "check_placement found violations (see $build_dir/5_3_eco.check_placement.rpt)"
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Nets to route again
+# ------------------------------------------------------------------------------
+
+# A net is routed again when a pin was added or removed, or when one of its
+# cells was added, resized or moved.
+set changed_cells [dict create]
+set new_cells 0
+set resized_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    dict set changed_cells $name 1
+    incr new_cells
+  } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set changed_cells $name 1
+    incr resized_cells
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+tee -file $report -append -quiet {puts "\nAfter repair, extracted parasitics of unchanged nets and estimates of the rest"}
+tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+set channel [open $report a]
+puts $channel "max slew violations  [sta::max_slew_violation_count]"
+puts $channel "max cap violations   [sta::max_capacitance_violation_count]"
+close $channel
+set channel [open $report a]
+puts $channel "\nRepair: $new_cells new cells, $resized_cells resized or moved, $rerouted nets to route again"
+close $channel
+
+set congestion_report $build_dir/5_3_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+set drc_report $build_dir/5_3_eco.drc.rpt
+set drt_arguments {}
+if {[env_or ECO_DRT_ITERATIONS 0] > 0} {
+  lappend drt_arguments -droute_end_iter [env_or ECO_DRT_ITERATIONS 0]
+}
+detailed_route -output_drc $drc_report -verbose 1 {*}$drt_arguments
+
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report r]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+
+write_db $build_dir/5_3_eco.odb
+
+set channel [open $report a]
+puts $channel "\nDetailed route"
+puts $channel "router violations  $violations"
+close $channel
+if {$violations > 0} {
+  puts "WARNING: detailed route left $violations violations (see $drc_report)"
+}
