@@ -28,7 +28,13 @@ place_io
 # Placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+# A level whose global route overflows in a dense cluster spreads it by the
+# router's own congestion estimate (settings in its configuration).
+set gpl_options {}
+if {[info exists place_routability_driven] && $place_routability_driven} {
+  lappend gpl_options -routability_driven
+}
+global_placement -timing_driven {*}$gpl_options -density $place_density
 
 # Repair buffers from the timing-driven passes join the supply nets here.
 global_connect
