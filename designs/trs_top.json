@@ -85,6 +85,7 @@
       "+test=model_cases",
       "+test=overflow",
       "+test=invalidate",
+      "+test=invalidate_slots",
       "+test=backpressure",
       "+test=registers"
     ],

@@ -288,8 +288,10 @@ line as delivered by the last fill of it.
 The latency of the block is counted from the edge that samples
 ``btN_res_valid`` to the edge that loads the next dispatch of the same slot,
 which is the edge after which ``btN_dsp_valid`` is seen high. On a node-cache
-hit, with the slice and bank otherwise idle, it is 8 or 9 cycles and must not
-exceed 11. The specification, section 5 gives the stages.
+hit, with the slice and bank otherwise idle, it is 8 cycles for a line in any
+bank and at any phase of the bank schedule, and the target is 11 cycles. A
+request therefore never waits for its bank's turn while the slice has nothing
+else to present (section 9.2). The specification, section 5 gives the stages.
 
 5.4 Memory request
 ------------------
@@ -535,7 +537,10 @@ A write of CTRL.INVALIDATE is acknowledged at once and sets STATUS.INVAL_BUSY.
 The block then closes ray intake (``ray_in_ready`` and STATUS.INTAKE_OPEN go
 low), empties the prefetch queues and queues no prefetch until the end, and
 waits until all slots are free or done
-and no line request, miss entry, fill or outstanding credit is left. It then
+and no line request, miss entry, fill or outstanding credit is left. This
+holds for every slot of every slice. A ray waiting for its box-test result
+keeps the invalidation waiting, and a finished ray counts as done while it
+waits in its slot or in its slice's ray-out register. It then
 clears all valid bits of the node cache in one cycle, reopens intake and
 clears INVAL_BUSY.
 
@@ -546,6 +551,19 @@ accepted before the write but still waiting in the ray-in register may enter
 a slice before or after the clear. Each ray accepted after intake reopens
 reads each line from memory after the clear. The invalidation does not wait
 for the ray-out register, so it finishes while ``ray_out_ready`` is low.
+
+7.5 Prefetch queue
+------------------
+
+Each far child that enters a slice's prefetch queue is probed once, in the
+order of entry, unless an invalidation empties the queue first. The slice
+presents its next probe only after the grant of the previous one is known, and
+pushes in consecutive cycles do not change this. A far child pushed while the
+queue holds 4 entries is dropped. A probe that allocates a line adds one to
+``PF_ISSUED[s]`` when the line's request is issued, unless a demand read has
+joined the line before that. In an otherwise idle block, with at least two
+free miss entries in its bank, each far child of a line that is neither cached
+nor requested therefore adds one to ``PF_ISSUED[s]``.
 
 8 Resets
 ========
@@ -689,4 +707,7 @@ The links between the slices and the top follow these rules:
   ``NUM_SLICES``. Slice s gets its own registered copy, equal to (s + counter
   + 1) mod ``NUM_BANKS`` in each cycle. That is the bank that gives the slice
   priority in the next cycle, when the request loaded now is arbitrated, and
-  the slice presents that bank's queue first.
+  the slice presents that bank's queue first. When that queue is empty or
+  waits for its grant, the slice presents the next queue that can be
+  presented, counting upward from the bank it presented last, and a prefetch
+  probe only when no queue can be presented.

@@ -713,6 +713,70 @@ module trs_tb;
     cycles(20);
   endtask
 
+  // Four root results per slice in consecutive cycles, each pushing a cold
+  // far child of a different bank behind a cached near child. Every far
+  // child is probed once and requested as a prefetch.
+  task automatic prefetch_burst();
+    logic [PTR_BITS-1:0] root;
+    int                  ids [16];
+    int                  pushed [NUM_SLICES];
+    logic [31:0]         issued_start [NUM_SLICES];
+    logic [31:0]         after;
+    bit                  waiting;
+
+    for (int i = 0; i < 16; i++) begin
+      root = 28'h33000 + PTR_BITS'(16 * i);
+      latency_scene(root, root + 28'h1001, root + 28'h2000 + PTR_BITS'(i / 4));
+      queue_ray(latency_ray(0.2 + 0.04 * i, 100.0, root + 28'h1001));
+    end
+    wait_rays();
+    expect_register(REG_CTRL, 32'h1, "CTRL before the prefetch burst");
+    expect_register(REG_THROTTLED, 32'h0, "THROTTLED before the prefetch burst");
+
+    for (int s = 0; s < NUM_SLICES; s++)
+      box_hold[s] = 1;
+    for (int i = 0; i < 16; i++) begin
+      ids[i] = latency_ray(0.2 + 0.04 * i, 100.0, 28'h33000 + PTR_BITS'(16 * i));
+      queue_ray(ids[i]);
+    end
+    waiting = 1;
+    while (waiting) begin
+      @(posedge core_clk);
+      waiting = 0;
+      foreach (ids[i])
+        if (visit_done[ids[i]] == 0)
+          waiting = 1;
+    end
+    cycles(20);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      pushed[s] = 0;
+      csr_read(REG_PF_ISSUED + 8'(4 * s), issued_start[s]);
+    end
+    foreach (ids[i])
+      pushed[ray_slice[ids[i]]]++;
+
+    // Root results only, one slice at a time, so that its probes meet no
+    // other slice at the banks. The near results wait until the fills are in.
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      @(negedge core_clk);
+      box_hold[s] = 0;
+      repeat (4) @(negedge core_clk);
+      box_hold[s] = 1;
+      cycles(40);
+    end
+    cycles(200);
+    for (int s = 0; s < NUM_SLICES; s++)
+      box_hold[s] = 0;
+    wait_rays();
+
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      csr_read(REG_PF_ISSUED + 8'(4 * s), after);
+      if (after - issued_start[s] != 32'(pushed[s]))
+        fail($sformatf("prefetch: slice %0d pushed %0d far children in consecutive cycles and issued %0d prefetches",
+                       s, pushed[s], after - issued_start[s]));
+    end
+  endtask
+
   task automatic run_latency();
     int idle_worst;
     int single_worst;
@@ -721,6 +785,8 @@ module trs_tb;
     int rays [4];
     int first_slice;
     int second;
+    int sweep_steps [2];
+    logic [PTR_BITS-1:0] sweep_root;
 
     latency_scene(LAT_ROOT, LAT_NEAR, LAT_FAR);
     cycle_limit = 100000;
@@ -788,6 +854,32 @@ module trs_tb;
     if (latency_count[STEP_NEAR] < 2)
       fail($sformatf("latency: %0d of two conflicting steps measured", latency_count[STEP_NEAR]));
     note($sformatf("two slices on one bank: %0d and %0d cycles", retry_best, retry_worst));
+
+    // Idle steps to a line d banks after the previous request's, offered at
+    // each phase of the bank schedule on every slice
+    sweep_steps = '{STEP_NEAR, STEP_POP};
+    clear_latency();
+    for (int d = 0; d < NUM_BANKS; d++) begin
+      sweep_root = 28'h36000 + PTR_BITS'(64 * d);
+      latency_scene(sweep_root, sweep_root + PTR_BITS'(4 + d), sweep_root + PTR_BITS'(8 + 2 * d));
+      run_one(latency_ray(0.5, 100.0, sweep_root));
+      latency_window = 1;
+      for (int offset = 0; offset < NUM_BANKS; offset++)
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          while (cycle % NUM_BANKS != offset)
+            @(posedge core_clk);
+          run_one(latency_ray(0.5, 100.0, sweep_root));
+        end
+      latency_window = 0;
+    end
+    foreach (sweep_steps[i])
+      if (latency_count[sweep_steps[i]] != NUM_SLICES * NUM_BANKS * NUM_BANKS ||
+          latency_min[sweep_steps[i]] != 8 || latency_max[sweep_steps[i]] != 8)
+        fail($sformatf("latency: %0d idle %s steps over the schedule phases took %0d to %0d cycles, expected 8",
+                       latency_count[sweep_steps[i]], step_name(sweep_steps[i]),
+                       latency_min[sweep_steps[i]], latency_max[sweep_steps[i]]));
+
+    prefetch_burst();
 
     check_idle(1);
     if (single_worst > 11)
@@ -1522,6 +1614,66 @@ module trs_tb;
   endtask
 
   // ==========================================================================
+  // Run: invalidation against every slot
+  // ==========================================================================
+
+  // Ray out is held throughout. Each slot of each slice in turn holds the
+  // only ray still traversing, which an invalidation must wait for. The
+  // finished rays then leave one at a time, so that each slot in turn sits
+  // in its slice's ray-out register, which an invalidation must not wait for.
+  task automatic run_invalidate_slots();
+    int     id;
+    longint start;
+
+    leaf_root(28'h7400, 28'h620000);
+    memory_latency = 8;
+    sink_ready_percent = 0;
+    cycle_limit = 200000;
+    start_design();
+
+    // Every slot fills, and one finished ray waits in the ray-out register
+    for (int n = 0; n < NUM_SLICES * NUM_SLOTS + 1; n++) begin
+      for (int s = 0; s < NUM_SLICES; s++)
+        box_hold[s] = 1;
+      id = root_ray(28'h7400);
+      queue_ray(id);
+      while (!ray_busy[id])
+        @(posedge core_clk);
+      csr_write_register(REG_CTRL, 32'h3);
+      for (int k = 0; k < 30 && ray_in_ready !== 1'b1; k++)
+        @(posedge core_clk);
+      if (ray_in_ready === 1'b1)
+        fail($sformatf("invalidate: intake reopened while slot %0d of slice %0d waited for its box-test result",
+                       ray_slot[id], ray_slice[id]));
+      for (int s = 0; s < NUM_SLICES; s++)
+        box_hold[s] = 0;
+      start = cycle;
+      while (ray_in_ready !== 1'b1 && cycle - start < 1000)
+        @(posedge core_clk);
+      if (ray_in_ready !== 1'b1)
+        fail($sformatf("invalidate: intake still closed %0d cycles after the last ray finished", cycle - start));
+    end
+
+    // One transfer at a time
+    for (int n = 0; n < NUM_SLICES * NUM_SLOTS + 1; n++) begin
+      sink_allow = 1;
+      while (sink_allow != 0)
+        @(posedge core_clk);
+      cycles(12);
+      csr_write_register(REG_CTRL, 32'h3);
+      start = cycle;
+      while (ray_in_ready !== 1'b1 && cycle - start < 60)
+        @(posedge core_clk);
+      if (ray_in_ready !== 1'b1)
+        fail($sformatf("invalidate: still running %0d cycles after the request while finished rays waited for ray out (transfer %0d)",
+                       cycle - start, n));
+    end
+    sink_ready_percent = 100;
+    memory_latency = MEMORY_LATENCY;
+    check_idle(1);
+  endtask
+
+  // ==========================================================================
   // Run: memory and ray-out backpressure
   // ==========================================================================
 
@@ -1759,6 +1911,7 @@ module trs_tb;
       "model_cases":  run_model_cases();
       "overflow":     run_overflow();
       "invalidate":   run_invalidate();
+      "invalidate_slots": run_invalidate_slots();
       "backpressure": run_backpressure();
       "registers":    run_registers();
       default:        fail($sformatf("unknown test %s", test_name));

@@ -46,10 +46,14 @@ module trs_tb_ray_sink
       held_valid = ray_out_valid === 1'b1 && !ready_q;
       held_word  = word;
 
+      // Transfers allowed one by one, on top of the random share
+      if (ray_out_valid === 1'b1 && ready_q && sink_allow > 0)
+        sink_allow--;
+
       pace ^= pace << 13;
       pace ^= pace >> 7;
       pace ^= pace << 17;
-      ready_q <= int'(pace % 100) < sink_ready_percent;
+      ready_q <= sink_allow > 0 || int'(pace % 100) < sink_ready_percent;
     end
   end
 
