@@ -15,22 +15,23 @@ TRUNK_LAYERS_trs_slice  = M5 M6
 TRUNK_LAYERS_trs_top    = M6 M7
 TRUNK_LAYERS            = $(TRUNK_LAYERS_$(LEVEL))
 
-# The detailed router of the slice stops after its third pass (passes 0 to
-# 2), since it left 13,390 violations after its second at ten minutes a pass
-# (run 009).
 # The repair on routed wires is left out at both levels. On the slice, the
 # second global route that it needs left 439 congested edges and the
 # detailed router 19,820 violations at 60% of its first pass (run 009).
-# The top's global route takes over a minute an iteration, so it gets 5
-# iterations, without the trunk rule, and leaves its overflow to the
-# detailed router.
-ROUTE_ENV_trs_slice     = ROUTE_REPAIR=0 ROUTE_DRT_ITERATIONS=2
-ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=5 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0
+# The slice's detailed router left 27,553 violations after its first pass and
+# 13,887 after its third (run 011). Its later passes only rework the areas with
+# violations, so it now stops after its seventh (passes 0 to 6, run 012).
+# The top's global route takes over a minute an iteration and ran 5 in run
+# 010, leaving 12,600 units of overflow; on the spread placement of run 012 it
+# gets 30, still without the trunk rule, and any overflow left goes to the
+# detailed router, which stops after its seventh pass like the slice's.
+ROUTE_ENV_trs_slice     = ROUTE_REPAIR=0 ROUTE_DRT_ITERATIONS=6
+ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=30 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0 ROUTE_DRT_ITERATIONS=6
 
 # The slice's routed database gets a timing repair, routed incrementally, on
 # its extracted parasitics (run 012). The router's passes are capped as in
-# the route stage.
-ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=2
+# the route stage (passes 0 to 4).
+ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=4
 FINAL_INPUT_trs_slice   = 5_3_eco
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
