@@ -97,9 +97,12 @@ set straps(M9)           {width 1.6   spacing 1.6   pitch 25.0  offset 3.0}
 # ------------------------------------------------------------------------------
 # The global route of run 010 overflowed by 12,600 units (M6 4,158, M2 2,168)
 # over the dense logic in the middle of the band (x 178 to 240 um, y 40 to
-# 98 um), where cells were packed to 60% while the core is at 31%. The cluster
-# is spread to 50% and by the router's congestion estimate (run 012).
-set place_density        0.50
+# 98 um), where cells were packed to 60% while the core is at 31%. The
+# placement inflates cells by the router's congestion estimate there. A
+# density of 50% was tried and the first placement diverged (GPL-0305: HPWL
+# rose tenfold after iteration 400 and the overflow never fell below 0.21),
+# so the density stays at 60% (run 012).
+set place_density        0.60
 set place_routability_driven 1
 set setup_margin_ps      0
 set tap_distance         25

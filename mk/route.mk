@@ -21,17 +21,18 @@ TRUNK_LAYERS            = $(TRUNK_LAYERS_$(LEVEL))
 # The slice's detailed router left 27,553 violations after its first pass and
 # 13,887 after its third (run 011). Its later passes only rework the areas with
 # violations, so it now stops after its seventh (passes 0 to 6, run 012).
-# The top's global route takes over a minute an iteration and ran 5 in run
-# 010, leaving 12,600 units of overflow; on the spread placement of run 012 it
-# gets 30, still without the trunk rule, and any overflow left goes to the
-# detailed router, which stops after its seventh pass like the slice's.
+# The top's global route ran 5 iterations in run 010 and left 12,600 units of
+# overflow. On the spread placement of run 012 an iteration takes about 2.5
+# minutes, so it gets 10, still without the trunk rule, and any overflow left
+# goes to the detailed router, which stops after its second pass.
 ROUTE_ENV_trs_slice     = ROUTE_REPAIR=0 ROUTE_DRT_ITERATIONS=6
-ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=30 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0 ROUTE_DRT_ITERATIONS=6
+ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0 ROUTE_DRT_ITERATIONS=1
 
 # The slice's routed database gets a timing repair, routed incrementally, on
-# its extracted parasitics (run 012). The router's passes are capped as in
-# the route stage (passes 0 to 4).
-ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=4
+# its extracted parasitics (run 012). A pass of the slice's detailed router
+# over the whole slice takes about 20 minutes, so the repair's router stops
+# after its second pass.
+ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=1
 FINAL_INPUT_trs_slice   = 5_3_eco
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
