@@ -28,12 +28,14 @@ TRUNK_LAYERS            = $(TRUNK_LAYERS_$(LEVEL))
 ROUTE_ENV_trs_slice     = ROUTE_REPAIR=0 ROUTE_DRT_ITERATIONS=6
 ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0 ROUTE_DRT_ITERATIONS=1
 
-# The slice's routed database gets a timing repair, routed incrementally, on
-# its extracted parasitics (run 012). A pass of the slice's detailed router
-# over the whole slice takes about 20 minutes, so the repair's router stops
-# after its second pass.
+# The timing repair on the routed database (make eco) is not in the final
+# stage's path: on the slice its repair reached -12.5 ps of setup slack
+# (estimated) from -227.1 ps, but its detailed router counted 1,100,255
+# violations at 60% of its first pass and was stopped (run 012). The cause is
+# not found; one suspect is the incremental global route, which starts here
+# from a loaded database with no global route of the other nets in memory.
+# The final stage reads the route stage's database at both levels.
 ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=1
-FINAL_INPUT_trs_slice   = 5_3_eco
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
 
