@@ -20,6 +20,8 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow  DRC 
 009    trs_slice  70cb327  global route  -178.9  -1,317.5  -10.5  0
 010    trs_top    8fd936a  clock tree    -6.1    -36.6     -8.2                     95,273 die
 011    trs_slice  7a35c7a  sign-off      -232.9  -2,517    -7.7             14,139  7,499
+012    trs_slice  e4eef86  sign-off      -234.2  -2,538    -7.9   0         7,369   5,109
+012    trs_top    e4eef86  global route  -316.2  -88,078   -193   10,647            95,273 die
 =====  =========  =======  ============  ======  ========  =====  ========  ======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -30,6 +32,9 @@ iterations without the trunk rule; with the rule the route did not finish. Runs 
 slice of the second session: run 008's area is its cells and taps after the tree (68.3% of its rows), run 011's
 DRC column is the router's violation count after its capped passes and its slack is sign-off's.
 Run 010 stopped in the top's detailed route.
+Run 012 rebuilt both levels from the RTL: its slice row has the sign-off run with seven router passes
+(area: sign-off's cell area), and its top row the global route on the routability-driven placement, with
+slack on the router's estimated wires; the top's detailed route did not finish.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
-by ``signoff run ... --record`` (run 011 for the slice); the check record compares later runs with it.
+by ``signoff run ... --record`` (run 012 for the slice); the check record compares later runs with it.

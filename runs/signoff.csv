@@ -8,10 +8,10 @@ trs_slice,core_area_um2,10452.8
 trs_slice,die_area_um2,11355.6
 trs_slice,excepted_endpoints,0
 trs_slice,exceptions,2
-trs_slice,hold_slack_ns,-0.007681
+trs_slice,hold_slack_ns,-0.007899
 trs_slice,period_ns,1.176
-trs_slice,power_mw,30.7326
-trs_slice,setup_slack_ns,-0.232851
+trs_slice,power_mw,30.7401
+trs_slice,setup_slack_ns,-0.234208
 trs_slice,synth_cells,22720
 trs_slice,timed_endpoints,30226
-trs_slice,wire_length_um,349294
+trs_slice,wire_length_um,349880

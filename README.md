@@ -10,8 +10,9 @@ throttle and the register port. The target is ASAP7 at 850 MHz (1.176 ns) at the
 ![trs_slice after routing](runs/img/trs_slice_final.png)
 
 The design is **not signed off**. The RTL, testbench, models, constraints and the flow of both levels exist
-at full size, and the RTL is frozen. The slice is routed to GDS with router violations left, and the top is
-built through its clock tree but does not route. Section "Status" lists what is open.
+at full size, and the RTL is frozen. The slice is routed to GDS with router violations left in one corner,
+and the top is built through its clock tree; its global route overflows and its detailed route has not
+finished. Section "Status" lists what is open.
 
 ## Targets and results
 
@@ -21,30 +22,30 @@ Each figure names the run that gave it. Run records are in `runs/`.
 |---|---|---|---|
 | Node dispatches per bank per cycle, sustained workload | at least 0.5 | 0.572 | `signoff --only bench`, run `+test=workload`, commit cc3876f |
 | Box result to next dispatch on a hit, idle slice and bank | at most 11 cycles | 8 cycles (10 with one arbitration loss) | run `+test=latency`, commit cc3876f |
-| Testbench runs passing | 11 of 11 | 11 of 11, 7 s of simulation | `signoff --only bench`, commit cc3876f |
-| Mutants caught, general and control | 85% and 70% | 30 of 30 (100%), 17 of 20 (85%) | `signoff --only mutants`, commit cc3876f, run 007 |
+| Testbench runs passing | 12 of 12 | 12 of 12, 14.5 s of run time | `signoff --only bench`, commit 10cb31c, run 012 |
+| Mutants caught, general and control | 85% and 70% | top: 30 of 30 (100%), 17 of 20 (85%); slice: 26 of 30 (87%), 17 of 20 (85%) | `signoff --only mutants`, top commit cc3876f (run 007), slice commit 10cb31c (run 012) |
 | RTL lines and branches covered | 90% | 100% and 99.5% | `signoff --only coverage`, commit a4f203f, run 007 |
 | Cells, slice partition | about 26,000 (bar 52,000) | 22,720 synthesized, 34,343 after the tree (4,743 hold cells) | run 008, commit 8fd936a |
-| Cells, top level | about 18,000 (bar 36,000) | 41,274 synthesized, 79,566 after the tree (8,274 hold cells) | run 010, commit 8fd936a |
-| Cells in all | about 122,000 | 132,154 synthesized, about 217,000 after the trees (open) | runs 008 and 010 |
+| Cells, top level | about 18,000 (bar 36,000) | 41,274 synthesized, 81,150 after the tree (8,940 hold cells) | run 012, commit e4eef86 |
+| Cells in all | about 122,000 | 132,154 synthesized, 218,522 after the trees (open) | runs 008 and 012 |
 | SRAM macros | 28 | 28 (16 in the slices, 12 in the top) | RTL |
 | Setup slack at SS_aged after placement, slice | about -60 ps or better | +25.3 ps (ideal clocks) | run 008, commit 8fd936a |
-| Setup slack at SS_aged after placement, top | about -60 ps or better | -5.0 ps (ideal clocks) | run 010, commit 8fd936a |
+| Setup slack at SS_aged after placement, top | about -60 ps or better | -33.1 ps (ideal clocks) | run 012, commit e4eef86 |
 | Starting utilization of the outline | 52% | 48.4%, die 432.43 x 220.32 um (open: the slice row sets the width) | run 010, commit 8fd936a |
 | Clock insertion and skew, slice | 240 ps and 50 ps | 239.5 to 354.7 ps and 115.2 ps (open) | run 008, commit 8fd936a |
-| Clock insertion to the slice pins, top | 220 ps | 221.6 ps; the top's own registers 429.2 to 726.6 ps (open) | run 010, commit 8fd936a |
-| Clock insertion and skew, flat | 600 ps and 100 ps | not measured: the top does not route (open) | run 010 |
-| Setup and hold after routing, every mode and corner | met | slice: setup -232.9 ps at SS_aged, -32.8 ps at TT, hold -7.7 ps at FF (open); top: not routed | `signoff run signoff/trs_slice.toml`, run 011 |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.99% on VDD, 1.00% on VSS (open); top not measured | run 011 |
-| SLVT share of cells | at most 32% | 0.6% slice, 1.5% top after the trees | runs 008 and 010 |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 335 of 4,467 um of trunk wire below M5 (open); top not routed | `make check-clock-layers-slice`, run 011 |
+| Clock insertion to the slice pins, top | 220 ps | about 216 ps; the top's own registers 412.3 to 713.4 ps (open) | run 012, commit e4eef86 |
+| Clock insertion and skew, flat | 600 ps and 100 ps | not measured: the top is not routed (open) | run 012 |
+| Setup and hold after routing, every mode and corner | met | slice: setup -234.2 ps at SS_aged, -33.7 ps at TT, hold -7.9 ps at FF (open); top: not routed | `signoff run signoff/trs_slice.toml`, run 012, commit e4eef86 |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.99% on VDD, 1.00% on VSS (open); top not measured | run 012 |
+| SLVT share of cells | at most 32% | 0.6% slice, 2.0% top after the trees, 1.1% in all | `make check-slvt` on the top's tree, run 012 |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 379 of 4,480 um of trunk wire below M5 (open); top not routed | `make check-clock-layers-slice`, run 012 |
 
 ## Layout
 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds the simulation models of the SRAM macros (not synthesized) |
-| `tb/` | the self-checking testbench of `trs_top` (eleven runs) |
+| `tb/` | the self-checking testbench of `trs_top` (twelve runs) |
 | `model/` | reference model and workload generator (`trs_ref.py`), Murphi models of the miss, fill, wake and lock protocol |
 | `tests/cases/` | generated workloads and the failing inputs of the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
@@ -78,6 +79,7 @@ targets:
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan LEVEL=trs_slice`, `make scan-sim` | scan insertion after placement, and the shift simulation through every chain |
 | `make cts`, `make route`, `make final` | clock tree, routing and fill, GDS, netlist and SPEF of one level |
+| `make eco LEVEL=trs_slice` | timing repair on the routed slice with an incremental reroute; not in the final stage's path, since its detailed route fails (run 012) |
 | `make route-trial LEVEL=... TRIAL_DB=...` | a global route of any placed database, overflow allowed, to judge a floorplan |
 | `make abstract LEVEL=trs_slice` | the slice's LEF and its Liberty for each corner from the routed slice, one corner a session |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on the slice and then the top, and the own checks below |
@@ -106,28 +108,33 @@ with the outline fixed at 432.43 x 220.32 um. Closed so far:
   workload (`make model`, `model/`);
 - the RTL of both levels at full size, with assertions for the review findings, and coverage of 100% of its
   lines and 99.5% of its branches (run 007);
-- the testbench (eleven runs, throughput 0.572 dispatches per bank per cycle, hit latency 8 cycles) and its
-  mutants (30 of 30, 17 of 20);
+- the testbench (twelve runs, throughput 0.572 dispatches per bank per cycle, hit latency 8 cycles) and its
+  mutants (top 30 of 30 and 17 of 20, slice 26 of 30 and 17 of 20);
 - scan in both levels (8 slice chains, 9 top chains, flushed by `make scan-sim`), and the slice placed,
-  scanned, clocked and routed with a floorplan that routes globally without overflow (runs 008 and 009).
+  scanned, clocked and routed with a floorplan that routes globally without overflow (runs 008, 009 and
+  012);
+- the top's slice row on the top's routing tracks, checked in its floorplan stage (run 012).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The design is larger than planned: 216,938 standard cells after the trees against about 122,000, of which
-  13,000 are hold cells (runs 001, 008 and 010).
+- The design is larger than planned: 218,522 standard cells after the trees against about 122,000, with
+  4,743 hold cells in each slice and 8,940 in the top (runs 001, 008 and 012).
 - Neither clock tree meets its budget: the slice's skew is 115 ps against 50 ps, and the top's own registers
-  arrive at up to 727 ps, so the flat insertion budget of 600 ps is missed (runs 008 and 010).
-- The slice's detailed route is stopped after two passes with router violations left, and its routed
-  timing misses setup on the line inputs (runs 009 and 011).
-- The top does not route: its detailed router finds no access point on one pin of three slices, where the
-  top's M5 straps run up to the slice edge (run 010). The top has no GDS, so its sign-off run, flat timing,
-  flat clock figures and IR drop are not measured.
+  arrive at up to 713 ps, so the flat insertion budget of 600 ps is missed (runs 008 and 012).
+- The slice's detailed router leaves 7,369 violations after seven passes, nearly all in its south-east corner at
+  the east end of its south pins, where the south region is at 74.7%; its routed timing misses setup on the
+  line inputs by 234 ps, and the repair stage on the routed slice (`make eco`) is not in the flow, since its
+  detailed route failed (run 012).
+- The top's slice pins are now on the top's tracks, so its detailed router gets past pin access (the stop of
+  run 010), but its global route leaves 10,647 units of overflow in the band and its detailed route did not
+  finish (run 012). The top has no GDS, so its sign-off run, flat timing, flat clock figures and IR drop are
+  not measured.
 
-The slice's sign-off run (run 011, `signoff run signoff/trs_slice.toml`) gives SIGNOFF OPEN with its
-misses listed: setup and hold, transition, clock transition at TT, the router's violations, 458 shorts,
-the deck's rules, IR drop and the slice's mutants (22 of 30). It passes lock, design, bench, coverage,
-equivalence, gate-level simulation, constraints, exceptions, crossings, macros, grid, placement and power
-(30.7 mW on the sustained workload).
+The slice's sign-off run (run 012, `signoff run signoff/trs_slice.toml`) gives SIGNOFF OPEN with 20 checks
+passed and its misses listed: setup and hold, transition, clock transition at TT, the router's
+violations, 85 shorts, the deck's rules and IR drop. It passes lock, design, bench, mutants, coverage,
+equivalence, gate-level simulation, the SDC and constrained endpoints, exceptions, crossings, macros, grid,
+placement, size, structure, corners, parasitics, rtl and power (30.7 mW on the sustained workload).
 
 Where `signoff` itself could not serve the design, a pending row would start with 'tool:'; there is none.
 
