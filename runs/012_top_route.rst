@@ -85,7 +85,7 @@ for the band. Cell inflation does not add tracks there; the band's height (or th
 share) has to change, which moves the slice row and is a new floorplan of the top.
 
 With the slice pins on the top's tracks the detailed router passed pin access, which stopped run 010,
-and started its first pass. At about 13 minutes for each tenth of the die, on 6 threads, it reported:
+and started its first pass. At about 7 minutes for each tenth of the die, on 6 threads, it reported:
 
 .. code-block:: text
 
