@@ -746,7 +746,10 @@ cell area, with flops counted as scan flops, and its macro area. The slice
 was sized at 60% rather than 65% because it did not route at 65% (run 008).
 The top is sized at 52%, but the row of four slices with 6 um channels is
 wider than the 2:1 rectangle of that area (415 um), so the slice row sets the
-width and the top starts at 48.4%.
+width and the top starts at 48.4%. The slices are placed at a step of
+108.432 um, a whole number of the 0.432 um pitch of the top's vertical
+tracks, so that the pins of every copy lie on the top's tracks; the channels
+between them are 6.10 um (run 012).
 
 =========  =======================  ==========  ==============================  ======  =======
 Level      Die (um)                 Area (um2)  Sized from (um2)                Target  Start
