@@ -85,14 +85,18 @@ for the band. Cell inflation does not add tracks there; the band's height (or th
 share) has to change, which moves the slice row and is a new floorplan of the top.
 
 With the slice pins on the top's tracks the detailed router passed pin access, which stopped run 010,
-and started its first pass. At about 7 minutes for each tenth of the die, on 6 threads, it reported:
+and ran its first pass in 74 minutes on 6 threads (about 7 hours of processor time):
 
 .. code-block:: text
 
-   Completing 70% with 133980 violations.
-   Completing 80% with 135215 violations.
+   [INFO DRT-0199]   Number of violations = 185458.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0  25022   1870  11354    281   9816    321   2773    208   3860     94    408
+   eolKeepOut           0  30696      0  15777      0  19385      0   5997      0   2755      0    342
 
-Its two passes could not end in the time left, so the top has no routed database from this run. The
+Its second pass could not end in the time left, so the top has no routed database from this run. With 40% of
+the violations on M2 and 56,007 shorts, further passes are not expected to clear it while the global
+route overflows; the overflow has to go first. The
 global route's estimated wires give a setup WNS of -316.2 ps (TNS -88,078 ps) and a hold WNS of -193.0 ps
 at ``FF``, against -7.9 ps and -6.3 ps after the tree: the detours around the overflow are long.
 

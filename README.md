@@ -126,8 +126,8 @@ Open, each listed in `signoff/pending` with its figure:
   line inputs by 234 ps, and the repair stage on the routed slice (`make eco`) is not in the flow, since its
   detailed route failed (run 012).
 - The top's slice pins are now on the top's tracks, so its detailed router gets past pin access (the stop of
-  run 010), but its global route leaves 10,647 units of overflow in the band and its detailed route did not
-  finish (run 012). The top has no GDS, so its sign-off run, flat timing, flat clock figures and IR drop are
+  run 010), but its global route leaves 10,647 units of overflow in the band and its detailed router left
+  185,458 violations after its first pass and was stopped (run 012). The top has no GDS, so its sign-off run, flat timing, flat clock figures and IR drop are
   not measured.
 
 The slice's sign-off run (run 012, `signoff run signoff/trs_slice.toml`) gives SIGNOFF OPEN with 20 checks
