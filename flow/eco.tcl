@@ -1,6 +1,9 @@
 # ------------------------------------------------------------------------------
 # eco.tcl : timing repair on the routed database
 # ------------------------------------------------------------------------------
+# Not in the final stage's path: on the slice the repair itself worked, but the
+# detailed router counted 1,100,255 violations at 60% of its first pass after
+# it, and the cause is not found (run 012).
 
 source flow/common.tcl
 source flow/procs.tcl
