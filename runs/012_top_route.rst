@@ -79,7 +79,9 @@ left overflow on every layer, in the same places as run 010:
    Total          7069901       2682584           37.94%            17 / 11 / 10647
 
 The routability-driven placement lowered the overflow from 12,600 (run 010, 5 iterations) to 10,647
-only. Most of it is on the horizontal layers, where the band carries the east-west wires between the
+only. The router's congestion report (6,974 edges, 9,866 units) puts 98% of it between x = 120 and 240
+um and below the slice row (y < 100 um), 56% between x = 160 and 200 um, around the tags and the middle
+channel, and 76% of it on horizontal edges. Most of it is on the horizontal layers, where the band carries the east-west wires between the
 data macros, the tags and the slices, and the busiest cut is above the 70% of free tracks planned
 for the band. Cell inflation does not add tracks there; the band's height (or the planned track
 share) has to change, which moves the slice row and is a new floorplan of the top.
