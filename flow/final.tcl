@@ -102,6 +102,18 @@ foreach macro $macros($level) {
     lappend gds_files $macro_gds
   }
 }
+# The top streams the routed slice's abstract and layout, the ones that its
+# sign-off reads. Without them the slice had no layout and the stream
+# stopped (run 013).
+if {$level eq "trs_top"} {
+  foreach file [list $slice_dir/trs_slice.lef $slice_dir/6_final.gds] {
+    if {![file exists $file]} {
+      flow_fail "$file is missing: run make abstract LEVEL=trs_slice first"
+    }
+  }
+  lappend lefs $slice_dir/trs_slice.lef
+  lappend gds_files $slice_dir/6_final.gds
+}
 set python [env_or PYTHON python3]
 if {[catch {exec $python flow/stream.py \
               --def $build_dir/6_final.def \

@@ -39,6 +39,9 @@ ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=1
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
 
+# The top's layout takes in the routed slice's layout and abstract.
+FINAL_INPUTS_trs_top    = $(BUILD)/trs_slice/6_final.stamp $(BUILD)/trs_slice/6_views.stamp
+
 # The top balances its registers to the slice's mean insertion.
 CTS_INPUTS_trs_top      = flow/cts_slices.tcl $(BUILD)/trs_slice/5_1_cts.latency.tcl
 CLOCK_PORTS            ?= core_clk
@@ -74,7 +77,7 @@ eco: route
 
 final: $(FINAL_NEEDS)
 	$(call stamped,final $(LEVEL),$(PNR_DIR)/6_final.stamp,\
-	    $(PNR_INPUTS) flow/final.tcl flow/stream.py $(PNR_DIR)/$(FINAL_INPUT).stamp constraints/$(LEVEL).func.sdc,$(LEVEL) $(PYTHON) $(FINAL_INPUT),\
+	    $(PNR_INPUTS) flow/final.tcl flow/stream.py $(PNR_DIR)/$(FINAL_INPUT).stamp constraints/$(LEVEL).func.sdc $(FINAL_INPUTS_$(LEVEL)),$(LEVEL) $(PYTHON) $(FINAL_INPUT),\
 	    FINAL_INPUT=$(FINAL_INPUT) $(call run_openroad,flow/final.tcl,$(PNR_DIR)/6_final.log))
 	@sed -n '/^Final/,/^tns max/p' $(PNR_DIR)/6_final.rpt
 
