@@ -12,7 +12,7 @@ SCAN_SIM_DIR       = $(BUILD)/scan_sim
 SCAN_BREAK_CHAIN  ?= 3
 SCAN_SIM_LEVELS    = $(if $(filter trs_top,$(LEVEL)),trs_slice trs_top,trs_slice)
 
-.PHONY: scan scan-slice scan-top scan-sim scan-sim-slice scan-sim-top test-scan-sim
+.PHONY: scan scan-slice scan-top scan-sim scan-sim-slice scan-sim-top test-scan-sim scan-hops
 
 # ============================================================================
 # Scan insertion
@@ -72,3 +72,16 @@ test-scan-sim:
 	    echo "test-scan-sim: FAIL, other chains failed too:"; grep "^SCAN" $$log; exit 1; }; \
 	echo "test-scan-sim: PASS, the simulation failed on the broken chain alone:"; \
 	grep -E "^scan-sim: chain|^SCAN chain $(SCAN_BREAK_CHAIN):|^SCAN SHIFT" $$log
+
+# ============================================================================
+# Hold cells and scan hops
+# ============================================================================
+
+# A report on the tree database of one level: what each hold cell feeds, and
+# how many scan hops join flops on one leaf, behind one clock gate or behind
+# two (scripts/scan_hops.tcl). It judges nothing.
+scan-hops:
+	@test -f $(PNR_DIR)/5_1_cts.odb || { echo "scan-hops: no $(PNR_DIR)/5_1_cts.odb"; exit 1; }
+	@DB=$(PNR_DIR)/5_1_cts.odb $(OPENROAD) -no_init -exit scripts/scan_hops.tcl > $(PNR_DIR)/scan_hops.log 2>&1 || { \
+	    tail -5 $(PNR_DIR)/scan_hops.log; exit 1; }
+	@grep -E '^(HOLD|HOPS)' $(PNR_DIR)/scan_hops.log
