@@ -104,8 +104,10 @@ foreach macro $macros($level) {
 }
 # The top streams the routed slice's abstract and layout, the ones that its
 # sign-off reads. Without them the slice had no layout and the stream
-# stopped (run 013).
+# stopped (run 013). The slice's own SRAMs stay empty in its layout.
+set empty_macros $macros($level)
 if {$level eq "trs_top"} {
+  lappend empty_macros {*}$macros(trs_slice)
   foreach file [list $slice_dir/trs_slice.lef $slice_dir/6_final.gds] {
     if {![file exists $file]} {
       flow_fail "$file is missing: run make abstract LEVEL=trs_slice first"
@@ -120,7 +122,7 @@ if {[catch {exec $python flow/stream.py \
               --tech $platform_dir/KLayout/asap7.lyt \
               --lef {*}$lefs \
               --gds {*}$gds_files \
-              --empty [join $macros($level) |] \
+              --empty [join $empty_macros |] \
               --out $build_dir/6_final.gds >@ stdout 2>@ stderr} message]} {
   flow_fail "GDS stream failed: $message"
 }

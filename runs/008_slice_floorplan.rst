@@ -53,20 +53,20 @@ Results
 
 The figures of each build are compared below.
 
-=========================================  ===========  ===========  ===========
-Figure                                     Runs 002-5   First        Second
-=========================================  ===========  ===========  ===========
-Die (um)                                   98.5 x 106.9 102.3 x 111.0 102.3 x 111.0
-Setup WNS after placement (ps)             -16.4        +3.2         +15.3
-Setup WNS after scan (ps)                  -43.5                     -4.3
-Setup WNS after the tree (ps)              -37.4        -19.0        +1.5
-Hold WNS after the tree at FF (ps)         +10.0        +9.4         +9.4
-Hold cells                                 2,503        5,060        4,995
-Global route overflow, no iterations       26,123       4,267
-Insertion at SS_aged, min to max (ps)      261 to 374   237 to 351   251 to 357
-Skew at SS_aged (ps)                       113          114          106
-Mean register arrival at SS_aged (ps)                                297.8
-=========================================  ===========  ===========  ===========
+=========================================  =============  =============  =============
+Figure                                     Runs 002-5     First          Second
+=========================================  =============  =============  =============
+Die (um)                                   98.5 x 106.9   102.3 x 111.0  102.3 x 111.0
+Setup WNS after placement (ps)             -16.4          +3.2           +15.3
+Setup WNS after scan (ps)                  -43.5                         -4.3
+Setup WNS after the tree (ps)              -37.4          -19.0          +1.5
+Hold WNS after the tree at FF (ps)         +10.0          +9.4           +9.4
+Hold cells                                 2,503          5,060          4,995
+Global route overflow, no iterations       26,123         4,267
+Insertion at SS_aged, min to max (ps)      261 to 374     237 to 351     251 to 357
+Skew at SS_aged (ps)                       113            114            106
+Mean register arrival at SS_aged (ps)                                    297.8
+=========================================  =============  =============  =============
 
 Runs 002 to 005 built the slice without scan at the tree; the other two columns are scanned. The
 insertion and skew are the tool's own report, which takes the late arrival of the latest sink and the
