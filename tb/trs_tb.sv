@@ -1884,6 +1884,7 @@ module trs_tb;
 
   task automatic start_design();
     cycles(20);
+    $asserton;
     #(period_ns * 0.3);
     csr_rst_n  = 1'b1;
     core_rst_n = 1'b1;
@@ -1893,6 +1894,10 @@ module trs_tb;
   initial begin
     core_rst_n = 1'b0;
     csr_rst_n  = 1'b0;
+    // Gate-level runs start every flop at a random value, and a slice's own
+    // reset follows the top's by two cycles, so the design's assertions are
+    // checked from the end of the first reset on (start_design).
+    $assertoff;
     cycle_limit = 100000;
     clear_tables();
     if (!$value$plusargs("test=%s", test_name)) begin
