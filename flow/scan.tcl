@@ -348,12 +348,9 @@ set segments $assigned
 # count leaves it on the far side.
 set band_height [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
 
-proc stripe_order {members start_xy end_xy band_height} {
-  set placed {}
-  foreach flop $members {
-    lassign [center_of $flop] x y
-    lappend placed [list $flop $x $y]
-  }
+# Points given as {id x y} in the stripe's order: bands alternating in
+# direction, from the side of the start pin towards the end pin.
+proc serpentine_order {placed start_xy end_xy band_height} {
   set placed [lsort -integer -index 2 $placed]
   set y_low [lindex $placed 0 2]
   set y_high [lindex $placed end 2]
@@ -379,6 +376,64 @@ proc stripe_order {members start_xy end_xy band_height} {
     foreach entry [lsort -integer $direction -index 1 $rows($band)] {
       lappend order [lindex $entry 0]
     }
+  }
+  return $order
+}
+
+proc stripe_order {members start_xy end_xy band_height} {
+  set placed {}
+  foreach flop $members {
+    lappend placed [list $flop {*}[center_of $flop]]
+  }
+  return [serpentine_order $placed $start_xy $end_xy $band_height]
+}
+
+# Clock gate of a flop: the clock gate reached back from its clock pin
+# through repeaters, or "" for a flop on the ungated tree.
+proc clock_gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [master_of $inst]]} {
+      return [$inst getName]
+    } elseif {[is_repeater $inst]} {
+      set net [[lindex [signal_pin $inst INPUT] 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Flops behind different clock gates see the skew between the gates' branches,
+# and a scan hop between two of them needed a hold cell four times in five,
+# against none between flops on one leaf (3,005 of 3,826 and 0 of 2,009 hops
+# in the slice's tree of run 012). A stripe is therefore crossed gate group by
+# gate group: the groups follow each other in the stripe's order of their
+# centres, and each group is crossed in bands of its own.
+proc gated_stripe_order {members start_xy end_xy band_height} {
+  set groups [dict create]
+  foreach flop $members {
+    dict lappend groups [clock_gate_of $flop] $flop
+  }
+  set centres {}
+  dict for {gate flops} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+      lassign [center_of $flop] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend centres [list $gate [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+  }
+  set order {}
+  foreach gate [serpentine_order $centres $start_xy $end_xy $band_height] {
+    lappend order {*}[stripe_order [dict get $groups $gate] $start_xy $end_xy $band_height]
   }
   return $order
 }
@@ -415,7 +470,7 @@ dict for {root members} $domains {
     set chain [lindex $chains $stripe 0]
     foreach segment $segments {
       if {[dict get $segment chain] == $chain} {
-        dict set orders $chain [stripe_order $stripe_flops [dict get $segment start_xy] [dict get $segment end_xy] $band_height]
+        dict set orders $chain [gated_stripe_order $stripe_flops [dict get $segment start_xy] [dict get $segment end_xy] $band_height]
       }
     }
   }

@@ -61,7 +61,7 @@ set straps(M6)           {width 0.288 spacing 0.096 pitch 12.0  offset 0.513}
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-set place_density        0.68
+set place_density        0.62
 set setup_margin_ps      0
 set tap_distance         25
 
