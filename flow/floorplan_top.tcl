@@ -132,15 +132,16 @@ set pairs        [expr {$banks / 2}]
 set closed       [expr {2 * $macro_halo}]
 set pair_needed  [expr {max($row_min_width, 2 * [hold_depth [lindex $data_low 0]]) + 2 * $macro_halo}]
 
-# The middle of the macro row is left open for logic when the pair channels
-# still hold their hold buffers, and closed otherwise.
-foreach middle [list [expr {$row_min_width + 2 * $macro_halo}] $closed] {
-  set half_width   [expr {($core_width - $middle) / 2.0}]
-  set pair_channel [expr {($half_width - $banks * $data_width - ($pairs - 1) * $closed) / $pairs}]
-  if {$pair_channel >= $pair_needed} {
-    break
-  }
-}
+# The tags stand in the middle of the macro row, two columns facing one
+# channel, so that the band above the row is free of macros and keeps all of
+# its M2 and M4 tracks for the east-west wires. With the tags above the row
+# (run 012) the band's middle lost M2 and M4 over the tag stack, and 56% of
+# the global route's overflow lay there.
+lassign [macro_size [lindex $tags 0]] tag_width tag_height
+set tag_channel [expr {max($row_min_width, [hold_depth [lindex $tags 0]]) + 2 * $macro_halo}]
+set middle [expr {2 * $closed + 2 * $tag_width + $tag_channel}]
+set half_width   [expr {($core_width - $middle) / 2.0}]
+set pair_channel [expr {($half_width - $banks * $data_width - ($pairs - 1) * $closed) / $pairs}]
 if {$pair_channel < $pair_needed} {
   flow_fail [format "pair channels of %.1f um, %.1f um needed" $pair_channel $pair_needed]
 }
@@ -224,9 +225,7 @@ puts [format "Band: busiest cut at x = %.0f um with %d wires, %.1f um of band ne
 # Outline
 # ------------------------------------------------------------------------------
 
-lassign [macro_size [lindex $tags 0]] tag_width tag_height
-set tag_stack [expr {$pairs * [dict get $straps(M6) pitch]}]
-set band_least [expr {$data_height + $closed + $tag_stack + $macro_halo + $row_min_width}]
+set band_least [expr {$data_height + $closed + $row_min_width}]
 set band_height [expr {max($band_needed, $band_least)}]
 
 set core_height [expr {max($core_width * $aspect_ratio, $north_margin + $slice_height + $slice_halo_y + $band_height)}]
@@ -318,25 +317,30 @@ foreach low $data_low high $data_high x $west_positions index [lsearch -all $wes
     -orientation [expr {$orient eq "MY" ? "R0" : "MY"}] -exact
 }
 
-# Tags in the middle above the data row, two columns facing one channel. A
-# tag is shorter than the M6 strap pitch, so each is set across a strap pair
-# that its M5 straps can reach.
+# Tags in the middle of the data row, two columns facing one channel, the
+# stack's top level with the data macros' top. A tag is shorter than the M6
+# strap pitch, so each is set across a strap pair that its M5 straps can
+# reach.
 proc across_m6_strap {y} {
   global core_y0 macro_pitch_y straps
   set pitch  [dict get $straps(M6) pitch]
   set strap [expr {$core_y0 + [dict get $straps(M6) offset] + ceil(($y + 2.5 - $core_y0 - [dict get $straps(M6) offset]) / $pitch) * $pitch}]
   return [snap [expr {$strap - 2.5}] $core_y0 $macro_pitch_y]
 }
-set tag_channel [expr {max($row_min_width, [hold_depth [lindex $tags 0]]) + 2 * $macro_halo}]
 set tag_x0 [snap [expr {($core_x0 + $core_x1) / 2.0 - $tag_channel / 2.0 - $tag_width}] $core_x0 $site_width]
 set tag_x1 [snap [expr {($core_x0 + $core_x1) / 2.0 + $tag_channel / 2.0}] $core_x0 $site_width]
-set tag_y0 [expr {$core_y0 + $data_height + $closed}]
+set tag_pitch [expr {ceil(($tag_height + $closed) / [dict get $straps(M6) pitch]) * [dict get $straps(M6) pitch]}]
+set tag_y0 [expr {$core_y0 + $data_height - $tag_height - ($pairs - 1) * $tag_pitch - [dict get $straps(M6) pitch]}]
 foreach inst $tags index [lsearch -all $tags *] {
   set column [expr {$index / $pairs}]
   if {$index % $pairs == 0} {
     set y [across_m6_strap $tag_y0]
   } else {
     set y [across_m6_strap [expr {$y + $tag_height + $closed}]]
+  }
+  if {$y + $tag_height > $core_y0 + $data_height + 1e-6} {
+    flow_fail [format "tag [$inst getName] ends at %.2f um, above the data macros' top at %.2f um" \
+      [expr {$y + $tag_height}] [expr {$core_y0 + $data_height}]]
   }
   place_macro -macro_name [$inst getName] -location [list [expr {$column == 0 ? $tag_x0 : $tag_x1}] $y] \
     -orientation [expr {$column == 0 ? "MY" : "R0"}] -exact
