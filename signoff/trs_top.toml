@@ -72,15 +72,27 @@ lib  = { SS_aged = "build/trs_slice/trs_slice_SS_aged.lib", TT = "build/trs_slic
 # Crossings
 # ============================================================================
 
+# csr_req, csr_write, csr_addr and csr_wdata are timed on csr_clk (4 ns budget)
+# and taken by csr_clk flops, so the crossings start at those flops.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["csr_req"]
-reason = "register port request, synchronized in the core domain by two flops"
+from   = ["u_csr_port.request_level", "u_csr_port.ack_level"]
+reason = "four-phase request and acknowledge levels, each taken by a two-flop synchronizer of the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["csr_addr", "csr_write", "csr_wdata"]
-reason = "held stable by the initiator while the request is high, sampled after the synchronized request rises"
+from   = ["u_csr_port.addr_hold", "u_csr_port.write_hold", "u_csr_port.wdata_hold"]
+reason = "held on csr_clk while the request is high, taken into the core domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_port.read_hold"]
+reason = "held in the core domain while the acknowledge is high, taken into csr_rdata only as the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.rout_data[78]"]
+reason = "the slice drives this status bit from a tie cell, since a ray ends only as done or overflowed, so its timing view has no arc"
 
 [[crossing]]
 scheme = "reset"
@@ -94,15 +106,16 @@ reason = "asserted asynchronously, released through two flops in each domain"
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_slice0/scan_in*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL carries the scan ports with scan_out tied low"
+reason = "scan chains are stitched after placement; the RTL carries the scan ports with scan_out tied low, and the top's chain segments end at the first slice's scan inputs"
 
 # ============================================================================
 # Allowed structures
 # ============================================================================
 
+# The lockup latches are inside the slices, which the top reads as blocks.
 [[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches at the chain ends, added by the scan stage so that each chain's last flop holds for half a cycle"
+what   = "unread_input"
+names  = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no register takes bits 31 to 16 of a write; the widest writable field, the prefetch window, is 16 bits (specification, registers)"
