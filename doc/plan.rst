@@ -784,16 +784,32 @@ whole banks. The fill data ports follow the same split on the south edge.
 Macros are unrotated or mirrored, because their M4 pins are on one vertical
 edge, and face the logic they serve.
 
+The four tag macros stand in the middle of the data macro row, two columns of
+two facing one channel for their hold cells and logic, with the stack's top
+below the data macros' top. The row's middle is then 56.3 um wide and the pair
+channels 24.3 um, and the band above the row holds no macro, so the east-west
+wires keep all of its M2 and M4 tracks. With the tags above the row the band's
+middle lost those tracks over the tag stack, and a global route trial of the
+placed top overflowed by 28,208 units against 5,766 with the tags in the row
+(run 015).
+
 12.3 Slice
 ----------
 
-The slice was planned at 92 x 100 um and is placed at 98.50 x 106.92 um from
-its synthesized area, starting at 65%. The geometry macro sits at the
-north-west under the band of dispatch and result registers, and the three
-regfiles at the north-east near result intake. The request, line-return, wake
-and ray buses enter on the south edge, with the request and line registers
-beside them. The scan inputs are on the west edge and the scan outputs on the
-east edge.
+The slice was planned at 92 x 100 um. It is placed at 102.33 x 110.97 um from
+its synthesized area with scan flops, starting at 60%. The geometry macro sits
+at the north-west under the band of dispatch and result registers, the state
+regfile below it in the west column, and the two stack regfiles in a column at
+the east edge, which leaves a corridor of 52 um free of macros for the line,
+dispatch and result buses (run 008). The request, line-return, wake and ray
+buses enter on the south edge, with the request and line registers beside
+them. The scan inputs are on the west edge and the scan outputs on the east
+edge.
+
+Placement spreads the slice's cells to a density of 0.62. At 0.68 the tree's
+buffers and hold cells filled bins of the south edge to over 90% and the
+detailed router left 7,369 violations there; at 0.62, with the scan order of
+section 13, it leaves one (run 014).
 
 12.4 South band tracks
 ----------------------
@@ -888,7 +904,13 @@ to 3 in order, entering each slice on its west edge and leaving it on its east
 edge. Each slice ``scan_out`` has a lockup latch (``DLLx*``, open while the clock
 is low), because the hop between two placements sees the skew of two tree
 branches. Chain 8 holds the ``csr_clk`` flops, so no chain crosses a clock
-domain. A slice chain holds about 550 flops (estimate).
+domain. A slice chain holds 835 or 836 flops.
+
+Each chain crosses its stripe of the level clock gate by clock gate. Flops
+behind different gates see the skew between the gates' branches, and on the
+slice's tree a scan hop between two of them needed a hold cell in 3,005 of
+3,826 cases, against none of 2,009 hops between flops on one leaf. Ordered by
+gate, the slice's tree needs 2,068 hold cells instead of 4,743 (run 014).
 
 Clock gates are inserted by synthesis rather than written in the RTL. Yosys
 replaces the enable of each group of at least eight flops by an

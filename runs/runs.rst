@@ -5,24 +5,27 @@ Runs of record
 The table lists every run that decided something. Slack is at ``SS_aged`` with 5% OCV and 35 ps
 uncertainty; hold, overflow and DRC are blank where the stage was not reached.
 
-=====  =========  =======  ============  ======  ========  =====  ========  ======  ==============
-Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow  DRC     Area um2
-=====  =========  =======  ============  ======  ========  =====  ========  ======  ==============
-001    both       9ae670b  synthesis                                                5,721 / 18,514
-002    trs_slice  cc3876f  placement     -16.4   -223.3                             6,380
-003    trs_top    cc3876f  placement     +9.4    0                                  92,704 die
-004    trs_slice  aabe451  clock tree    -37.4   -867.6    +10.0                    6,827
-005    trs_slice  aabe451  global route                           2,267             6,827
-006    trs_slice  c60fcdf  scan          -43.5   -1,257    -9.6                     6,380
-006    trs_top    c60fcdf  scan          +0.5    0         -39.7                    92,704 die
+=====  =========  =======  ============  ======  ========  =====  ========  =======  ==============
+Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow  DRC      Area um2
+=====  =========  =======  ============  ======  ========  =====  ========  =======  ==============
+001    both       9ae670b  synthesis                                                 5,721 / 18,514
+002    trs_slice  cc3876f  placement     -16.4   -223.3                              6,380
+003    trs_top    cc3876f  placement     +9.4    0                                   92,704 die
+004    trs_slice  aabe451  clock tree    -37.4   -867.6    +10.0                     6,827
+005    trs_slice  aabe451  global route                           2,267              6,827
+006    trs_slice  c60fcdf  scan          -43.5   -1,257    -9.6                      6,380
+006    trs_top    c60fcdf  scan          +0.5    0         -39.7                     92,704 die
 007    trs_top    cc3876f  RTL function
-008    trs_slice  8fd936a  clock tree    +1.1    0         +9.1                     5,144
+008    trs_slice  8fd936a  clock tree    +1.1    0         +9.1                      5,144
 009    trs_slice  70cb327  global route  -178.9  -1,317.5  -10.5  0
-010    trs_top    8fd936a  clock tree    -6.1    -36.6     -8.2                     95,273 die
-011    trs_slice  7a35c7a  sign-off      -232.9  -2,517    -7.7             14,139  7,499
-012    trs_slice  e4eef86  sign-off      -234.2  -2,538    -7.9   0         7,369   5,109
-012    trs_top    e4eef86  global route  -316.2  -88,078   -193   10,647            95,273 die
-=====  =========  =======  ============  ======  ========  =====  ========  ======  ==============
+010    trs_top    8fd936a  clock tree    -6.1    -36.6     -8.2                      95,273 die
+011    trs_slice  7a35c7a  sign-off      -232.9  -2,517    -7.7             14,139   7,499
+012    trs_slice  e4eef86  sign-off      -234.2  -2,538    -7.9   0         7,369    5,109
+012    trs_top    e4eef86  global route  -316.2  -88,078   -193   10,647             95,273 die
+013    trs_top    2790904  sign-off      -429.8  -193,700  -180   10,647    152,649  95,273 die
+014    trs_slice  f77c3b8  sign-off      -10.9   -32.8     -2.6   0         1        4,919
+015    trs_top    63e31c7  placement     -25.5   -70.7            5,766              95,273 die
+=====  =========  =======  ============  ======  ========  =====  ========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
 design area of the slice, and that of run 003 the top's die (420.77 x 220.32 um). Runs 004 and 005 used
@@ -36,5 +39,11 @@ Run 012 rebuilt both levels from the RTL: its slice row has the sign-off run wit
 (area: sign-off's cell area), and its top row the global route on the routability-driven placement, with
 slack on the router's estimated wires; the top's detailed route did not finish.
 
+Run 013 routed run 012's top to GDS (router count after two passes in the DRC column) and gave its
+slack from the sign-off's extracted timing; its slice is run 012's. Run 014 rebuilt the slice from
+placement with the scan chains ordered by clock gate and a placement density of 0.62 (area: sign-off's
+cell area); the top was not rebuilt on it. Run 015 is the top placed with its tags in the macro row;
+its overflow is that of a five-iteration route trial (28,208 on run 012's placement with the same trial).
+
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
-by ``signoff run ... --record`` (run 012 for the slice); the check record compares later runs with it.
+by ``signoff run ... --record`` (run 014 for the slice, run 013 for the top); the check record compares later runs with it.

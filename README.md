@@ -10,9 +10,10 @@ throttle and the register port. The target is ASAP7 at 850 MHz (1.176 ns) at the
 ![trs_slice after routing](runs/img/trs_slice_final.png)
 
 The design is **not signed off**. The RTL, testbench, models, constraints and the flow of both levels exist
-at full size, and the RTL is frozen. The slice is routed to GDS with router violations left in one corner,
-and the top is built through its clock tree; its global route overflows and its detailed route has not
-finished. Section "Status" lists what is open.
+at full size, and the RTL is frozen. Both levels have been routed to GDS and run through `signoff run` in
+every mode and corner. The slice of the current flow (run 014) routes with one router violation left and
+misses setup by 10.9 ps; the top (run 013, built on the previous slice) is routed to a dirty GDS, since its
+global route overflows in the band. Section "Status" lists what is open.
 
 ## Targets and results
 
