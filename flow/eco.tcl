@@ -3,7 +3,11 @@
 # ------------------------------------------------------------------------------
 # Not in the final stage's path: on the slice the repair itself worked, but the
 # detailed router counted 1,100,255 violations at 60% of its first pass after
-# it, and the cause is not found (run 012).
+# it (run 012). The incremental global route keeps the guides of unchanged nets
+# (33,937 of 35,973 nets compared before and after), yet the router assigns
+# tracks to every net as in a full route, over the wires already in the
+# database; with the guides of the unchanged nets removed it still counted
+# 682,274 violations at 30% of its first pass (run 013). The cause is open.
 
 source flow/common.tcl
 source flow/procs.tcl

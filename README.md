@@ -23,23 +23,23 @@ Each figure names the run that gave it. Run records are in `runs/`.
 |---|---|---|---|
 | Node dispatches per bank per cycle, sustained workload | at least 0.5 | 0.572 | `signoff --only bench`, run `+test=workload`, commit cc3876f |
 | Box result to next dispatch on a hit, idle slice and bank | at most 11 cycles | 8 cycles (10 with one arbitration loss) | run `+test=latency`, commit cc3876f |
-| Testbench runs passing | 12 of 12 | 12 of 12, 14.5 s of run time | `signoff --only bench`, commit 10cb31c, run 012 |
+| Testbench runs passing | 12 of 12 | 12 of 12 in RTL; gate level (top netlist, 3 random seeds and all ones): 24 of 24 | `signoff --only bench` and `--only gatesim` on the top, commit ec0bc0c, run 013 |
 | Mutants caught, general and control | 85% and 70% | top: 30 of 30 (100%), 17 of 20 (85%); slice: 26 of 30 (87%), 17 of 20 (85%) | `signoff --only mutants`, top commit cc3876f (run 007), slice commit 10cb31c (run 012) |
 | RTL lines and branches covered | 90% | 100% and 99.5% | `signoff --only coverage`, commit a4f203f, run 007 |
-| Cells, slice partition | about 26,000 (bar 52,000) | 22,720 synthesized, 34,343 after the tree (4,743 hold cells) | run 008, commit 8fd936a |
+| Cells, slice partition | about 26,000 (bar 52,000) | 22,720 synthesized, 32,206 after the tree (2,068 hold cells) | run 014, commit f77c3b8 |
 | Cells, top level | about 18,000 (bar 36,000) | 41,274 synthesized, 81,150 after the tree (8,940 hold cells) | run 012, commit e4eef86 |
-| Cells in all | about 122,000 | 132,154 synthesized, 218,522 after the trees (open) | runs 008 and 012 |
+| Cells in all | about 122,000 | 132,154 synthesized, 209,974 after the trees with run 014's slice and run 012's top (open) | runs 012 and 014 |
 | SRAM macros | 28 | 28 (16 in the slices, 12 in the top) | RTL |
-| Setup slack at SS_aged after placement, slice | about -60 ps or better | +25.3 ps (ideal clocks) | run 008, commit 8fd936a |
-| Setup slack at SS_aged after placement, top | about -60 ps or better | -33.1 ps (ideal clocks) | run 012, commit e4eef86 |
+| Setup slack at SS_aged after placement, slice | about -60 ps or better | +10.2 ps (ideal clocks) | run 014, commit f77c3b8 |
+| Setup slack at SS_aged after placement, top | about -60 ps or better | -25.5 ps (ideal clocks) with the tags in the macro row, on run 012's slice | run 015, commit 63e31c7 |
 | Starting utilization of the outline | 52% | 48.4%, die 432.43 x 220.32 um (open: the slice row sets the width) | run 010, commit 8fd936a |
-| Clock insertion and skew, slice | 240 ps and 50 ps | 239.5 to 354.7 ps and 115.2 ps (open) | run 008, commit 8fd936a |
+| Clock insertion and skew, slice | 240 ps and 50 ps | 236.6 to 349.7 ps and 113.1 ps (open) | run 014, commit f77c3b8 |
 | Clock insertion to the slice pins, top | 220 ps | about 216 ps; the top's own registers 412.3 to 713.4 ps (open) | run 012, commit e4eef86 |
-| Clock insertion and skew, flat | 600 ps and 100 ps | not measured: the top is not routed (open) | run 012 |
-| Setup and hold after routing, every mode and corner | met | slice: setup -234.2 ps at SS_aged, -33.7 ps at TT, hold -7.9 ps at FF (open); top: not routed | `signoff run signoff/trs_slice.toml`, run 012, commit e4eef86 |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.99% on VDD, 1.00% on VSS (open); top not measured | run 012 |
-| SLVT share of cells | at most 32% | 0.6% slice, 2.0% top after the trees, 1.1% in all | `make check-slvt` on the top's tree, run 012 |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 379 of 4,480 um of trunk wire below M5 (open); top not routed | `make check-clock-layers-slice`, run 012 |
+| Clock insertion and skew, flat | 600 ps and 100 ps | 955.3 ps and 443.5 ps at SS_aged (open) | `make flat-clock` on the routed top of run 013 with run 012's slice |
+| Setup and hold after routing, every mode and corner | met | slice: setup -10.9 ps at SS_aged (met at TT), hold -2.6 ps at FF (open); top: setup -429.8 ps at SS_aged, -32.1 ps at TT, hold -180.4 ps at FF on its dirty route (open) | `signoff run`, slice run 014 (commit f77c3b8), top run 013 (commit 2790904) |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.99% on VDD, 1.00% on VSS (open); top not measured (its sign-off run did not reach the check) | run 014 |
+| SLVT share of cells | at most 32% | 0.6% slice, 2.0% top, 1.1% in all (routed run 012 slice and run 013 top); 0.8% in run 014's slice after its tree | `make check-slvt`, runs 013 and 014 |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 315 shapes, about 74 of 4,543 um of trunk wire below M5 (open); top: 1,461 shapes, about 564 of 14,704 um below M6 (open) | `scripts/check_clock_layers.tcl`, slice run 014, top run 013 (`make check-clock-layers-top`) |
 
 ## Layout
 
@@ -80,7 +80,8 @@ targets:
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan LEVEL=trs_slice`, `make scan-sim` | scan insertion after placement, and the shift simulation through every chain |
 | `make cts`, `make route`, `make final` | clock tree, routing and fill, GDS, netlist and SPEF of one level |
-| `make eco LEVEL=trs_slice` | timing repair on the routed slice with an incremental reroute; not in the final stage's path, since its detailed route fails (run 012) |
+| `make eco LEVEL=trs_slice` | timing repair on the routed slice with an incremental reroute; not in the final stage's path, since its detailed router reroutes every net and fails (runs 012 and 013) |
+| `make scan-hops LEVEL=...` | a report on the tree database: what each hold cell feeds, and scan hops on one leaf, behind one clock gate or between gates |
 | `make route-trial LEVEL=... TRIAL_DB=...` | a global route of any placed database, overflow allowed, to judge a floorplan |
 | `make abstract LEVEL=trs_slice` | the slice's LEF and its Liberty for each corner from the routed slice, one corner a session |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on the slice and then the top, and the own checks below |
@@ -111,31 +112,33 @@ with the outline fixed at 432.43 x 220.32 um. Closed so far:
   lines and 99.5% of its branches (run 007);
 - the testbench (twelve runs, throughput 0.572 dispatches per bank per cycle, hit latency 8 cycles) and its
   mutants (top 30 of 30 and 17 of 20, slice 26 of 30 and 17 of 20);
-- scan in both levels (8 slice chains, 9 top chains, flushed by `make scan-sim`), and the slice placed,
-  scanned, clocked and routed with a floorplan that routes globally without overflow (runs 008, 009 and
-  012);
-- the top's slice row on the top's routing tracks, checked in its floorplan stage (run 012).
+- scan in both levels (8 slice chains, 9 top chains, flushed by `make scan-sim`), with each chain
+  ordered clock gate by clock gate, which halves the hold cells (runs 014 and 016);
+- the slice placed, scanned, clocked and routed with one router violation left, its LVS and design-rule
+  checks passing, and its sign-off OPEN with 23 checks passed (run 014);
+- the top routed to GDS with the slice's layout streamed in, and the top's tags moved into the macro row,
+  which cuts a route trial's overflow from 28,208 to 5,766 units (runs 013 and 015).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The design is larger than planned: 218,522 standard cells after the trees against about 122,000, with
-  4,743 hold cells in each slice and 8,940 in the top (runs 001, 008 and 012).
-- Neither clock tree meets its budget: the slice's skew is 115 ps against 50 ps, and the top's own registers
-  arrive at up to 713 ps, so the flat insertion budget of 600 ps is missed (runs 008 and 012).
-- The slice's detailed router leaves 7,369 violations after seven passes, nearly all in its south-east corner at
-  the east end of its south pins, where the south region is at 74.7%; its routed timing misses setup on the
-  line inputs by 234 ps, and the repair stage on the routed slice (`make eco`) is not in the flow, since its
-  detailed route failed (run 012).
-- The top's slice pins are now on the top's tracks, so its detailed router gets past pin access (the stop of
-  run 010), but its global route leaves 10,647 units of overflow in the band and its detailed router left
-  185,458 violations after its first pass and was stopped (run 012). The top has no GDS, so its sign-off run, flat timing, flat clock figures and IR drop are
-  not measured.
+- The design is larger than planned: 208,324 standard cells after the trees with the current flow against
+  about 122,000 (runs 014 and 016).
+- Neither clock tree meets its budget: the slice's skew is 113 ps against 50 ps, and the top's own registers
+  arrive over 298 ps; flat, the core clock's insertion is 955 ps against 600 ps and its skew 444 ps against
+  100 ps (runs 013, 014 and 016). Trunk wires run below their layers in both levels.
+- The slice misses setup by 10.9 ps (req_grant to req_ptr), hold by 2.6 ps, the transition limit on 535 pins
+  and IR drop (0.99% against 0.8%); the repair stage on routed wires (`make eco`) is not in the flow, since
+  its detailed router reroutes every net (runs 012 to 014).
+- The top of run 013 (on run 012's slice) is routed to a dirty GDS: its global route overflows by 10,647 units
+  in the band and its detailed router left 152,649 violations after two passes, with setup -429.8 ps and
+  hold -180.4 ps. Its first full sign-off run was killed by the out-of-memory killer; a second, with the
+  fixed configuration and bench, was still running at the end of the session, so the top's routing, design
+  rules, LVS and IR drop checks have no figures yet. The top rebuilt on run 014's slice (run 016) has its
+  tree and has not been routed.
 
-The slice's sign-off run (run 012, `signoff run signoff/trs_slice.toml`) gives SIGNOFF OPEN with 20 checks
-passed and its misses listed: setup and hold, transition, clock transition at TT, the router's
-violations, 85 shorts, the deck's rules and IR drop. It passes lock, design, bench, mutants, coverage,
-equivalence, gate-level simulation, the SDC and constrained endpoints, exceptions, crossings, macros, grid,
-placement, size, structure, corners, parasitics, rtl and power (30.7 mW on the sustained workload).
+The slice's sign-off run (run 014, `signoff run signoff/trs_slice.toml`) gives SIGNOFF OPEN with 23 checks
+passed (among them LVS, design rules, clocks, equivalence, gate-level simulation, crossings, power 30.6 mW)
+and its misses listed: setup and hold, transition, one router violation and IR drop.
 
 Where `signoff` itself could not serve the design, a pending row would start with 'tool:'; there is none.
 
