@@ -120,7 +120,15 @@ The own checks ran on the routed top of this run with run 012's slice:
 Flat timing read the top's final netlist (``build/trs_top/6_final.v``), since the killed sign-off run
 had not exported its own, with the sign-off's parasitics of both levels (``SIGNOFF_OUT`` pointing at
 the killed run's folder and run 012's slice sign-off). The latest sink is a fill-buffer flop at 955.3
-ps, the earliest a top register at 511.7 ps. FLAT_TT_FF_PLACEHOLDER
+ps, the earliest a top register at 511.7 ps. The other corners, one session each:
+
+.. code-block:: text
+
+   SUMMARY TT           -46.1      -130.8      5    -159.9    -22087.1    917
+   SUMMARY FF           109.9         0.0      0    -180.4    -56494.9   2205
+
+(setup WNS, TNS and failing endpoints, then hold, in ps). Every corner's worst hold is the fill buffer's
+scan hop that the sign-off reports, and the worst setup at TT a slice's line register.
 
 Repair stage on routed wires
 ============================

@@ -35,7 +35,7 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Starting utilization of the outline | 52% | 48.4%, die 432.43 x 220.32 um (open: the slice row sets the width) | run 010, commit 8fd936a |
 | Clock insertion and skew, slice | 240 ps and 50 ps | 236.6 to 349.7 ps and 113.1 ps (open) | run 014, commit f77c3b8 |
 | Clock insertion to the slice pins, top | 220 ps | about 216 ps; the top's own registers 412.3 to 713.4 ps (open) | run 012, commit e4eef86 |
-| Clock insertion and skew, flat | 600 ps and 100 ps | 955.3 ps and 443.5 ps at SS_aged (open) | `make flat-clock` on the routed top of run 013 with run 012's slice |
+| Clock insertion and skew, flat | 600 ps and 100 ps | 955.3 ps and 443.5 ps at SS_aged (open); flat setup -462.3 ps at SS_aged, hold -180.4 ps at FF | `make flat-clock` on the routed top of run 013 with run 012's slice |
 | Setup and hold after routing, every mode and corner | met | slice: setup -10.9 ps at SS_aged (met at TT), hold -2.6 ps at FF (open); top: setup -429.8 ps at SS_aged, -32.1 ps at TT, hold -180.4 ps at FF on its dirty route (open) | `signoff run`, slice run 014 (commit f77c3b8), top run 013 (commit 2790904) |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.99% on VDD, 1.00% on VSS (open); top not measured (its sign-off run did not reach the check) | run 014 |
 | SLVT share of cells | at most 32% | 0.6% slice, 2.0% top, 1.1% in all (routed run 012 slice and run 013 top); 0.8% in run 014's slice after its tree | `make check-slvt`, runs 013 and 014 |
