@@ -1,13 +1,14 @@
 # ------------------------------------------------------------------------------
 # eco.tcl : timing repair on the routed database
 # ------------------------------------------------------------------------------
-# Not in the final stage's path: on the slice the repair itself worked, but the
-# detailed router counted 1,100,255 violations at 60% of its first pass after
-# it (run 012). The incremental global route keeps the guides of unchanged nets
-# (33,937 of 35,973 nets compared before and after), yet the router assigns
-# tracks to every net as in a full route, over the wires already in the
-# database; with the guides of the unchanged nets removed it still counted
-# 682,274 violations at 30% of its first pass (run 013). The cause is open.
+# With the wires of the repaired nets alone destroyed, the detailed router
+# counted 1,100,255 violations at 60% of its first pass (run 012) and, with the
+# guides of the unchanged nets removed, 682,274 at 30% (run 013), against
+# 15,954 after the first pass of the full route: it assigns tracks to every
+# net as in a full route, over the wires still in the database. So after the
+# repair every signal wire is destroyed and the router starts from the guides
+# (the incremental global route keeps those of the unchanged nets), as the
+# route stage's does, with the same number of passes.
 
 source flow/common.tcl
 source flow/procs.tcl
@@ -76,20 +77,64 @@ foreach net [$block getNets] {
 }
 
 # ------------------------------------------------------------------------------
+# Global route and its parasitics
+# ------------------------------------------------------------------------------
+
+# The repair is timed on global-route parasitics, not on the extracted ones:
+# with the SPEF loaded, the nets that the repair made had no parasitics, and
+# the hold cells that it put at the line inputs drove 22 fF through 535 ps
+# slews, unseen, for -207.1 ps of extracted setup after the route (first
+# attempt of run 017). On the slice the global route's estimate read -7.4 ps
+# where extraction read -9.5 ps (run 014). The reserves are the route
+# stage's.
+# The global router missed pins of nets that still had their detailed wires
+# (EST-0026, then RSZ-0074 in the repair), so every signal wire goes first.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+set tech [ord::get_db_tech]
+set bottom_number [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set top_number    [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
+foreach {name adjustment} {M2 0.15 M3 0.15 M4 0.10 M5 0.10 M6 0.05 M7 0.10} {
+  set number [[$tech findLayer $name] getRoutingLevel]
+  if {$number >= $bottom_number && $number <= $top_number} {
+    set_global_routing_layer_adjustment $name $adjustment
+  }
+}
+global_route -guide_file $build_dir/5_3_eco.guide -congestion_iterations 60 \
+  -congestion_report_file $build_dir/5_3_eco.congestion.before.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+tee -file $report -append -quiet {puts "\nBefore repair, global-route parasitics"}
+tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -digits 1}
+tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+set channel [open $report a]
+puts $channel "max slew violations  [sta::max_slew_violation_count]"
+puts $channel "max cap violations   [sta::max_capacitance_violation_count]"
+close $channel
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-# The incremental global route keeps the routed guides of untouched nets and
-# gives the repaired nets new ones. Unchanged nets keep their extracted
-# parasitics, and the resizer estimates those it changes.
+# The incremental global route gives the repaired nets new guides and the
+# resizer their parasitics.
 global_route -start_incremental
 
+# Margins: the router moves wires again after the repair, and flat timing
+# read hold inside the slice a few picoseconds worse than the slice alone
+# (run 013), so hold gets 8 ps and setup 5 ps.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 200
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 set_dont_use $delay_cells
+repair_design -slew_margin 10 -cap_margin 10
 
 # Only new and resized cells move, so the wiring of the rest stays valid.
 set locked {}
@@ -147,12 +192,12 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$touched} {
     incr rerouted
   }
 }
-tee -file $report -append -quiet {puts "\nAfter repair, extracted parasitics of unchanged nets and estimates of the rest"}
+
+tee -file $report -append -quiet {puts "\nAfter repair, global-route parasitics before the incremental route"}
 tee -file $report -append -quiet {report_worst_slack -max -digits 1}
 tee -file $report -append -quiet {report_worst_slack -min -digits 1}
 set channel [open $report a]
@@ -160,11 +205,20 @@ puts $channel "max slew violations  [sta::max_slew_violation_count]"
 puts $channel "max cap violations   [sta::max_capacitance_violation_count]"
 close $channel
 set channel [open $report a]
-puts $channel "\nRepair: $new_cells new cells, $resized_cells resized or moved, $rerouted nets to route again"
+puts $channel "\nRepair: $new_cells new cells, $resized_cells resized or moved, $rerouted nets changed, $destroyed wires destroyed"
 close $channel
 
 set congestion_report $build_dir/5_3_eco.congestion.rpt
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+estimate_parasitics -global_routing
+tee -file $report -append -quiet {puts "\nAfter the incremental route, global-route parasitics"}
+tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -digits 1}
+tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+set channel [open $report a]
+puts $channel "max slew violations  [sta::max_slew_violation_count]"
+puts $channel "max cap violations   [sta::max_capacitance_violation_count]"
+close $channel
 
 # ------------------------------------------------------------------------------
 # Detailed route

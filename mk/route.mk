@@ -28,14 +28,11 @@ TRUNK_LAYERS            = $(TRUNK_LAYERS_$(LEVEL))
 ROUTE_ENV_trs_slice     = ROUTE_REPAIR=0 ROUTE_DRT_ITERATIONS=6
 ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0 ROUTE_DRT_ITERATIONS=1
 
-# The timing repair on the routed database (make eco) is not in the final
-# stage's path: on the slice its repair reached -12.5 ps of setup slack
-# (estimated) from -227.1 ps, but its detailed router counted 1,100,255
-# violations at 60% of its first pass and was stopped (run 012). The cause is
-# not found; one suspect is the incremental global route, which starts here
-# from a loaded database with no global route of the other nets in memory.
-# The final stage reads the route stage's database at both levels.
-ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=1
+# The slice's final stage reads the database of the timing repair on routed
+# wires (make eco), whose detailed router starts again from the guides and
+# runs as many passes as the route stage's. The top's reads the route stage's.
+ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=6
+FINAL_INPUT_trs_slice   = 5_3_eco
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
 
