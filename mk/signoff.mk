@@ -7,7 +7,7 @@
 # ============================================================================
 
 SIGNOFF         ?= signoff
-SIGNOFF_JOBS    ?= 6
+SIGNOFF_JOBS    ?= 4
 SIGNOFF_DIR      = $(BUILD)/signoff
 SIGNOFF_SUMMARY  = $(SIGNOFF_DIR)/summary.txt
 

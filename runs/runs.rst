@@ -26,6 +26,7 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow  DRC 
 014    trs_slice  f77c3b8  sign-off      -10.9   -32.8     -2.6   0         1        4,919
 015    trs_top    63e31c7  placement     -25.5   -70.7            5,766              95,273 die
 016    trs_top    1259297  clock tree    -5.8    -56.6     -29.5                     95,273 die
+017    trs_slice  0b46a59  sign-off      -3.1    -4.2      +7.3    0         0        4,985
 =====  =========  =======  ============  ======  ========  =====  ========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -46,6 +47,9 @@ placement with the scan chains ordered by clock gate and a placement density of 
 cell area); the top was not rebuilt on it. Run 015 is the top placed with its tags in the macro row;
 its overflow is that of a five-iteration route trial (28,208 on run 012's placement with the same trial).
 Run 016 rebuilt the top on run 014's slice with run 015's floorplan, through its tree.
+Run 017 put the timing repair on routed wires into the slice's path to GDS (sign-off's slack: the
+worst of setup and output setup; TNS from the final stage). Run 018 routed run 016's top to GDS with
+run 017's slice and ran its sign-off.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
 by ``signoff run ... --record`` (run 014 for the slice, run 013 for the top); the check record compares later runs with it.

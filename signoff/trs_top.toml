@@ -106,9 +106,9 @@ reason = "asserted asynchronously, released through two flops in each domain"
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice0/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL carries the scan ports with scan_out tied low, and the top's chain segments end at the first slice's scan inputs"
+reason = "scan chains are stitched after placement; the RTL carries the scan ports with scan_out tied low"
 
 # ============================================================================
 # Allowed structures
