@@ -11,9 +11,10 @@ throttle and the register port. The target is ASAP7 at 850 MHz (1.176 ns) at the
 
 The design is **not signed off**. The RTL, testbench, models, constraints and the flow of both levels exist
 at full size, and the RTL is frozen. Both levels have been routed to GDS and run through `signoff run` in
-every mode and corner. The slice of the current flow (run 014) routes with one router violation left and
-misses setup by 10.9 ps; the top (run 013, built on the previous slice) is routed to a dirty GDS, since its
-global route overflows in the band. Section "Status" lists what is open.
+every mode and corner. The slice (run 017) routes clean and misses setup by 3.1 ps on one output, the
+transition limit on 203 pins and IR drop; the top (run 018, on run 017's slice) is routed to a dirty GDS,
+with 67,624 router violations left in the band, setup -359.0 ps and hold -269.6 ps. Section "Status" lists
+what is open.
 
 ## Targets and results
 
@@ -23,23 +24,23 @@ Each figure names the run that gave it. Run records are in `runs/`.
 |---|---|---|---|
 | Node dispatches per bank per cycle, sustained workload | at least 0.5 | 0.572 | `signoff --only bench`, run `+test=workload`, commit cc3876f |
 | Box result to next dispatch on a hit, idle slice and bank | at most 11 cycles | 8 cycles (10 with one arbitration loss) | run `+test=latency`, commit cc3876f |
-| Testbench runs passing | 12 of 12 | 12 of 12 in RTL; gate level (top netlist, 3 random seeds and all ones): 24 of 24 | `signoff --only bench` and `--only gatesim` on the top, commit ec0bc0c, run 013 |
+| Testbench runs passing | 12 of 12 | 12 of 12 in RTL; gate level (3 random seeds and all ones, synthesized and final netlists): 24 of 24 at each level | `signoff run`, slice run 017 and top run 018 |
 | Mutants caught, general and control | 85% and 70% | top: 30 of 30 (100%), 17 of 20 (85%); slice: 26 of 30 (87%), 17 of 20 (85%) | `signoff --only mutants`, top commit cc3876f (run 007), slice commit 10cb31c (run 012) |
 | RTL lines and branches covered | 90% | 100% and 99.5% | `signoff --only coverage`, commit a4f203f, run 007 |
-| Cells, slice partition | about 26,000 (bar 52,000) | 22,720 synthesized, 32,206 after the tree (2,068 hold cells) | run 014, commit f77c3b8 |
+| Cells, slice partition | about 26,000 (bar 52,000) | 22,720 synthesized, 32,206 after the tree (2,068 hold cells), 32,834 placed after the repair on routed wires | runs 014 (commit f77c3b8) and 017 (commit 0b46a59) |
 | Cells, top level | about 18,000 (bar 36,000) | 41,274 synthesized, 81,150 after the tree (8,940 hold cells) | run 012, commit e4eef86 |
-| Cells in all | about 122,000 | 132,154 synthesized, 209,974 after the trees with run 014's slice and run 012's top (open) | runs 012 and 014 |
+| Cells in all | about 122,000 | 132,154 synthesized; 211,195 instances in the flat netlist of the routed design (4 x 32,834 slice, run 017; top of run 018) (open) | runs 017 and 018, `make flat-timing` |
 | SRAM macros | 28 | 28 (16 in the slices, 12 in the top) | RTL |
 | Setup slack at SS_aged after placement, slice | about -60 ps or better | +10.2 ps (ideal clocks) | run 014, commit f77c3b8 |
 | Setup slack at SS_aged after placement, top | about -60 ps or better | -25.5 ps (ideal clocks) with the tags in the macro row, on run 012's slice | run 015, commit 63e31c7 |
 | Starting utilization of the outline | 52% | 48.4%, die 432.43 x 220.32 um (open: the slice row sets the width) | run 010, commit 8fd936a |
 | Clock insertion and skew, slice | 240 ps and 50 ps | 236.6 to 349.7 ps and 113.1 ps (open) | run 014, commit f77c3b8 |
-| Clock insertion to the slice pins, top | 220 ps | about 216 ps; the top's own registers 412.3 to 713.4 ps (open) | run 012, commit e4eef86 |
-| Clock insertion and skew, flat | 600 ps and 100 ps | 955.3 ps and 443.5 ps at SS_aged (open); flat setup -462.3 ps at SS_aged, hold -180.4 ps at FF | `make flat-clock` on the routed top of run 013 with run 012's slice |
-| Setup and hold after routing, every mode and corner | met | slice: setup -10.9 ps at SS_aged (met at TT), hold -2.6 ps at FF (open); top: setup -429.8 ps at SS_aged, -32.1 ps at TT, hold -180.4 ps at FF on its dirty route (open) | `signoff run`, slice run 014 (commit f77c3b8), top run 013 (commit 2790904) |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.99% on VDD, 1.00% on VSS (open); top not measured (its sign-off run did not reach the check) | run 014 |
-| SLVT share of cells | at most 32% | 0.6% slice, 2.0% top, 1.1% in all (routed run 012 slice and run 013 top); 0.8% in run 014's slice after its tree | `make check-slvt`, runs 013 and 014 |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 315 shapes, about 74 of 4,543 um of trunk wire below M5 (open); top: 1,461 shapes, about 564 of 14,704 um below M6 (open) | `scripts/check_clock_layers.tcl`, slice run 014, top run 013 (`make check-clock-layers-top`) |
+| Clock insertion to the slice pins, top | 220 ps | about 216 ps (run 012); the top's own registers and SRAMs 428.9 to 726.8 ps after the tree (run 016) and 484.2 to 1,080.9 ps on the routed wires (run 018) (open) | runs 012, 016 and 018 |
+| Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
+| Setup and hold after routing, every mode and corner | met | slice: setup -1.1 ps and output setup -3.1 ps at SS_aged (met at TT and FF), hold met (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | `signoff run`, slice run 017 (commit 0b46a59), top run 018 (commit a0d2708) |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.99% on VDD, 1.00% on VSS (open); top 4.11% on VDD, 4.38% on VSS at the slices, from the bump model (open) | `signoff run`, slice run 017, top run 018 |
+| SLVT share of cells | at most 32% | 0.9% slice, 3.3% top, 1.8% in all | `make check-slvt` on the routed run 017 slice and run 018 top |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 405 shapes, 185 of them wires with about 143 of 4,532 um of trunk wire below M5 (open); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 017, top run 018 |
 
 ## Layout
 
@@ -80,7 +81,7 @@ targets:
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan LEVEL=trs_slice`, `make scan-sim` | scan insertion after placement, and the shift simulation through every chain |
 | `make cts`, `make route`, `make final` | clock tree, routing and fill, GDS, netlist and SPEF of one level |
-| `make eco LEVEL=trs_slice` | timing repair on the routed slice with an incremental reroute; not in the final stage's path, since its detailed router reroutes every net and fails (runs 012 and 013) |
+| `make eco LEVEL=trs_slice` | timing repair on the routed slice: every wire removed, a new global route, repair on its parasitics and a new detailed route; the slice's final stage reads it (run 017) |
 | `make scan-hops LEVEL=...` | a report on the tree database: what each hold cell feeds, and scan hops on one leaf, behind one clock gate or between gates |
 | `make route-trial LEVEL=... TRIAL_DB=...` | a global route of any placed database, overflow allowed, to judge a floorplan |
 | `make abstract LEVEL=trs_slice` | the slice's LEF and its Liberty for each corner from the routed slice, one corner a session |
@@ -114,31 +115,35 @@ with the outline fixed at 432.43 x 220.32 um. Closed so far:
   mutants (top 30 of 30 and 17 of 20, slice 26 of 30 and 17 of 20);
 - scan in both levels (8 slice chains, 9 top chains, flushed by `make scan-sim`), with each chain
   ordered clock gate by clock gate, which halves the hold cells (runs 014 and 016);
-- the slice placed, scanned, clocked and routed with one router violation left, its LVS and design-rule
-  checks passing, and its sign-off OPEN with 23 checks passed (run 014);
-- the top routed to GDS with the slice's layout streamed in, and the top's tags moved into the macro row,
-  which cuts a route trial's overflow from 28,208 to 5,766 units (runs 013 and 015).
+- the slice placed, scanned, clocked, routed and repaired on its routed wires with no router violation left,
+  its LVS, design-rule, routing, equivalence, clock and gate-level checks passing (run 017);
+- the top routed to GDS with the slice's layout streamed in, its tags in the macro row, which cut its global
+  route's overflow from 10,647 to 1,213 units and its router's violations from 152,649 to 67,624 (runs 015
+  and 018).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The design is larger than planned: 208,324 standard cells after the trees with the current flow against
-  about 122,000 (runs 014 and 016).
+- The design is larger than planned: 211,195 instances in the flat netlist of the routed design against about
+  122,000 cells (runs 017 and 018).
 - Neither clock tree meets its budget: the slice's skew is 113 ps against 50 ps, and the top's own registers
-  arrive over 298 ps; flat, the core clock's insertion is 955 ps against 600 ps and its skew 444 ps against
-  100 ps (runs 013, 014 and 016). Trunk wires run below their layers in both levels.
-- The slice misses setup by 10.9 ps (req_grant to req_ptr), hold by 2.6 ps, the transition limit on 535 pins
-  and IR drop (0.99% against 0.8%); the repair stage on routed wires (`make eco`) is not in the flow, since
-  its detailed router reroutes every net (runs 012 to 014).
-- The top of run 013 (on run 012's slice) is routed to a dirty GDS: its global route overflows by 10,647 units
-  in the band and its detailed router left 152,649 violations after two passes, with setup -429.8 ps and
-  hold -180.4 ps. Its first full sign-off run was killed by the out-of-memory killer; a second, with the
-  fixed configuration and bench, was still running at the end of the session, so the top's routing, design
-  rules, LVS and IR drop checks have no figures yet. The top rebuilt on run 014's slice (run 016) has its
-  tree and has not been routed.
+  arrive over 298 ps after its tree and 597 ps on its routed wires; flat, the core clock's insertion is
+  1,017 ps against 600 ps and its skew 503 ps against 100 ps (runs 014, 016 and 018). Trunk wires run below
+  their layers in both levels.
+- The slice misses setup by 1.1 ps and output setup by 3.1 ps on `req_ptr[25]` (a flop that its tree clocks
+  early), the transition limit on 203 pins at the repair's delay cells, and IR drop (0.99% against 0.8%)
+  (run 017).
+- The top (run 018) is routed to a dirty GDS: its global route leaves 1,213 units of overflow and its detailed
+  router 67,624 violations, all but 47 of its markers south of the slice row, and LVS finds 2,415 shorts.
+  Setup misses by 359.0 ps at `SS_aged` (slice request pointers to the data macros across the band; met at
+  TT and FF), hold by 269.6 ps at FF on the fill buffer, whose gated clock leaves arrive late with 507 ps
+  transitions on the routed wires, and IR drop is 4.11% and 4.38% against 2.2%. The top's route stage repairs
+  nothing on its routed wires; the repair stage that the slice now uses (run 017) is not yet tried there. Equivalence fails on
+  the first slice's eight scan inputs, which the scan stage feeds from the top's chain segments.
 
-The slice's sign-off run (run 014, `signoff run signoff/trs_slice.toml`) gives SIGNOFF OPEN with 23 checks
-passed (among them LVS, design rules, clocks, equivalence, gate-level simulation, crossings, power 30.6 mW)
-and its misses listed: setup and hold, transition, one router violation and IR drop.
+The sign-off runs: the slice (run 017) gives SIGNOFF FAIL only on its router-violation pending row, which
+commit a0d2708 removes (`--only routing` then passes), with 23 checks passed and ir, slack and electrical
+open. The top's run (run 018) had finished lvs, equiv, ir, slack, electrical, gatesim, bench, crossings
+and structure, with the figures above, and was still in its design-rule check when this was written.
 
 Where `signoff` itself could not serve the design, a pending row would start with 'tool:'; there is none.
 
