@@ -5,10 +5,10 @@
 # counted 1,100,255 violations at 60% of its first pass (run 012) and, with the
 # guides of the unchanged nets removed, 682,274 at 30% (run 013), against
 # 15,954 after the first pass of the full route: it assigns tracks to every
-# net as in a full route, over the wires still in the database. So after the
-# repair every signal wire is destroyed and the router starts from the guides
-# (the incremental global route keeps those of the unchanged nets), as the
-# route stage's does, with the same number of passes.
+# net as in a full route, over the wires still in the database. So every
+# signal wire is destroyed first, the design is routed globally again and
+# repaired on those parasitics, and the router starts from the new guides
+# with the route stage's number of passes (run 017).
 
 source flow/common.tcl
 source flow/procs.tcl

@@ -4,7 +4,8 @@ Run 018: the top of run 016 routed to GDS and through its sign-off
 
 Run 016's tree database of the top (tags in the macro row, run 014's slice views) went through the
 route stage of commit 46b3faa (``make route LEVEL=trs_top``, 6 threads, stamps of the earlier stages
-unchanged), and its final stage took in the slice of run 017. Nothing in the top's flow changed.
+unchanged), and its final stage ran at commit 0b46a59 with the slice of run 017. Nothing in the
+top's flow changed; the sign-off configuration is that of commit a0d2708.
 
 Global route
 ============

@@ -27,6 +27,7 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow  DRC 
 015    trs_top    63e31c7  placement     -25.5   -70.7            5,766              95,273 die
 016    trs_top    1259297  clock tree    -5.8    -56.6     -29.5                     95,273 die
 017    trs_slice  0b46a59  sign-off      -3.1    -4.2      +7.3    0         0        4,985
+018    trs_top    0b46a59  sign-off      -359.0  -144,400  -270   1,213     67,624   95,273 die
 =====  =========  =======  ============  ======  ========  =====  ========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -52,4 +53,4 @@ worst of setup and output setup; TNS from the final stage). Run 018 routed run 0
 run 017's slice and ran its sign-off.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
-by ``signoff run ... --record`` (run 014 for the slice, run 013 for the top); the check record compares later runs with it.
+by ``signoff run ... --record`` (run 017 for the slice, run 018 for the top); the check record compares later runs with it.
