@@ -131,3 +131,25 @@ taken out). Stitching the top's segments after slice 3 would keep ``u_slice0`` o
 ``make check-clock-layers-top``: 1,298 trunk shapes below M6 outside pin access (630 wire shapes, about
 686 of 14,159 um of trunk wire). ``make check-slvt``: 3.3% at the top, 1.8% in all. ``make
 check-utilization``: every region within its bounds (band middle 60.0%).
+
+Later checks of the same run:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 4017 s
+           fail registers: 1773 of 8666 registers' next states differ from the RTL: u_cache.gen_bank[0].u_bank.mshr_age[1][0], ...
+           fail macros: 108 of 5712 macro inputs differ from the RTL: u_slice0/scan_in[1], ... and 103 more
+           note: 1617 registers of the RTL have no partner: slice_phase[3][0], slice_phase[2][0], slice_phase[0][0], ...
+           note: 669 registers of the final netlist have no partner: cache_pf_issued[0], ..., slice_phase[0][0] and 664 more
+   FAIL  clocks       11 of 16 items passed, 4103 s
+           fail port_skew/func/SS_aged/core_clk: 0.13401 ns (at most 0.0588), fill_data[374]$_DFF_P_/CLK at 0.5408, mean 0.6748; 486 of 962 port registers over
+           fail slew/func/TT: 490.95 ps (at most 60), u_cache.u_fill.entry_low[2][41]$_DFFE_PP_/CLK; 212 of 9350 pins over
+   FAIL  routing      4 of 42 items passed, 5632 s
+           (61,391 violations: 10,140 Lef58EolKeepOut/M2, 8,261 Short/M2, 8,115 Lef58EolKeepOut/M4, 5,594 Lef58EolKeepOut/M3, ...)
+   PASS  macros, exceptions, constrained, sdc
+
+The synthesized netlist holds ``slice_phase[0][0]``, ``[0][1]``, ``[1][0]``, ``[1][1]``, ``[2][1]`` and
+``[3][1]`` but no register of its own for ``slice_phase[2][0]`` and ``[3][0]``: synthesis merged equal
+registers, which the comparison with the RTL cannot pair, and whatever reads an unpaired register counts
+as differing. Not every one of the 1,617 unpaired registers was traced. The slice's rtl check passes.
+The drc check had run 68 of its windows at the time of this record.

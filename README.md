@@ -134,16 +134,20 @@ Open, each listed in `signoff/pending` with its figure:
   (run 017).
 - The top (run 018) is routed to a dirty GDS: its global route leaves 1,213 units of overflow and its detailed
   router 67,624 violations, all but 47 of its markers south of the slice row, and LVS finds 2,415 shorts.
-  Setup misses by 359.0 ps at `SS_aged` (slice request pointers to the data macros across the band; met at
-  TT and FF), hold by 269.6 ps at FF on the fill buffer, whose gated clock leaves arrive late with 507 ps
+  Routing finds 61,391 rule violations. Setup misses by 359.0 ps at `SS_aged` (slice request pointers to
+  the data macros across the band; met at TT and FF), hold by 269.6 ps at FF on the fill buffer, whose gated clock leaves arrive late with 507 ps
   transitions on the routed wires, and IR drop is 4.11% and 4.38% against 2.2%. The top's route stage repairs
   nothing on its routed wires; the repair stage that the slice now uses (run 017) is not yet tried there. Equivalence fails on
-  the first slice's eight scan inputs, which the scan stage feeds from the top's chain segments.
+  the first slice's eight scan inputs, which the scan stage feeds from the top's chain segments, and the
+  comparison with the RTL fails where synthesis merged equal registers.
 
 The sign-off runs: the slice (run 017) gives SIGNOFF FAIL only on its router-violation pending row, which
 commit a0d2708 removes (`--only routing` then passes), with 23 checks passed and ir, slack and electrical
-open. The top's run (run 018) had finished lvs, equiv, ir, slack, electrical, gatesim, bench, crossings
-and structure, with the figures above, and was still in its design-rule check when this was written.
+open. The top's run (run 018) had finished every check but drc, mutants, levels and record when this was
+written: it fails routing (61,391 rule violations), lvs (2,415 shorts), ir, equiv (the eight scan inputs),
+rtl (registers that synthesis merged have no partner in the RTL) and clocks (port-register spread and the
+fill buffer's leaf transitions), leaves slack and electrical open, and passes the other checks (among them
+structure, crossings, bench, gatesim, coverage, grid, power, sdc, constrained and exceptions).
 
 Where `signoff` itself could not serve the design, a pending row would start with 'tool:'; there is none.
 
