@@ -153,3 +153,27 @@ The synthesized netlist holds ``slice_phase[0][0]``, ``[0][1]``, ``[1][0]``, ``[
 registers, which the comparison with the RTL cannot pair, and whatever reads an unpaired register counts
 as differing. Not every one of the 1,617 unpaired registers was traced. The slice's rtl check passes.
 The drc check had run 68 of its windows at the time of this record.
+
+The run ended after 2 hours 35 minutes:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 18 items passed, 9310 s
+           fail rule/M4.S.2: 3105 of 'Min. horizontal spacing between M4 : 40nm' at (142.48, 14.46) in trs_top, ...
+           fail rule/M4.AUX.3: 758 of 'M4 may not bend' ...   fail rule/M5.S.2: 682 ...   fail rule/V4.S.1-2-3: 620 ...
+           (15 rules, 6,423 markers; gds/wires, gds/cells and the deck itself pass)
+           note: the deck ran on 203 of the die's 1012 windows; --seed draws others
+           note: 152612 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 8125 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail trs_slice: build/signoff/trs_slice/report.json says FAIL
+   SIGNOFF FAIL trs_top (not signed off): 19 passed; failed: equiv, rtl, routing, ir, drc, lvs, clocks, levels; open: slack, electrical
+
+Figures written to ``runs/signoff.csv``: 79,827 placed cells at the top, power 191.6 mW (174.2 mW of it
+in the macros, whose power is what their views state, so an estimate), and 123,313 logic cells over both
+levels (``all_levels_cells``).
+
+Next, from these figures: the repair stage of run 017 on the top (its route stage repairs nothing after
+the global route, and its clock leaves and long wires were left as routed), the top's chain segments
+stitched after slice 3, registers kept apart in synthesis where the RTL comparison needs them, and the
+band's remaining congestion between the data macros at x = 120 to 160 um and 240 to 320 um.

@@ -53,4 +53,4 @@ worst of setup and output setup; TNS from the final stage). Run 018 routed run 0
 run 017's slice and ran its sign-off.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
-by ``signoff run ... --record`` (run 017 for the slice; the top has no recorded run yet, since its run 018, started with ``--record``, had not ended at the time of writing); the check record compares later runs with it.
+by ``signoff run ... --record`` (run 017 for the slice, run 018 for the top); the check record compares later runs with it.

@@ -124,7 +124,8 @@ with the outline fixed at 432.43 x 220.32 um. Closed so far:
 Open, each listed in `signoff/pending` with its figure:
 
 - The design is larger than planned: 211,195 instances in the flat netlist of the routed design against about
-  122,000 cells (runs 017 and 018).
+  122,000 cells; sign-off counts 123,313 logic cells over both levels, the rest are repair, hold and clock
+  buffers (runs 017 and 018).
 - Neither clock tree meets its budget: the slice's skew is 113 ps against 50 ps, and the top's own registers
   arrive over 298 ps after its tree and 597 ps on its routed wires; flat, the core clock's insertion is
   1,017 ps against 600 ps and its skew 503 ps against 100 ps (runs 014, 016 and 018). Trunk wires run below
@@ -133,7 +134,8 @@ Open, each listed in `signoff/pending` with its figure:
   early), the transition limit on 203 pins at the repair's delay cells, and IR drop (0.99% against 0.8%)
   (run 017).
 - The top (run 018) is routed to a dirty GDS: its global route leaves 1,213 units of overflow and its detailed
-  router 67,624 violations, all but 47 of its markers south of the slice row, and LVS finds 2,415 shorts.
+  router 67,624 violations, all but 47 of its markers south of the slice row; LVS finds 2,415 shorts and the
+  design-rule deck 6,423 markers.
   Routing finds 61,391 rule violations. Setup misses by 359.0 ps at `SS_aged` (slice request pointers to
   the data macros across the band; met at TT and FF), hold by 269.6 ps at FF on the fill buffer, whose gated clock leaves arrive late with 507 ps
   transitions on the routed wires, and IR drop is 4.11% and 4.38% against 2.2%. The top's route stage repairs
@@ -143,11 +145,12 @@ Open, each listed in `signoff/pending` with its figure:
 
 The sign-off runs: the slice (run 017) gives SIGNOFF FAIL only on its router-violation pending row, which
 commit a0d2708 removes (`--only routing` then passes), with 23 checks passed and ir, slack and electrical
-open. The top's run (run 018) had finished every check but drc, mutants, levels and record when this was
-written: it fails routing (61,391 rule violations), lvs (2,415 shorts), ir, equiv (the eight scan inputs),
-rtl (registers that synthesis merged have no partner in the RTL) and clocks (port-register spread and the
-fill buffer's leaf transitions), leaves slack and electrical open, and passes the other checks (among them
-structure, crossings, bench, gatesim, coverage, grid, power, sdc, constrained and exceptions).
+open. The top's run (run 018, 2 h 35 min at four jobs) gives SIGNOFF FAIL with 19 checks passed (among
+them structure, crossings, bench, gatesim, coverage, mutants, grid, power, sdc, constrained and
+exceptions); it fails routing (61,391 rule violations), drc (6,423 markers in 15 rules on 203 of 1,012
+windows), lvs (2,415 shorts), ir, equiv (the eight scan inputs), rtl (registers that synthesis merged have
+no partner in the RTL), clocks (port-register spread and the fill buffer's leaf transitions) and levels
+(the slice's run says FAIL), and leaves slack and electrical open.
 
 Where `signoff` itself could not serve the design, a pending row would start with 'tool:'; there is none.
 
