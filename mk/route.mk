@@ -28,11 +28,16 @@ TRUNK_LAYERS            = $(TRUNK_LAYERS_$(LEVEL))
 ROUTE_ENV_trs_slice     = ROUTE_REPAIR=0 ROUTE_DRT_ITERATIONS=6
 ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0 ROUTE_DRT_ITERATIONS=1
 
-# The slice's final stage reads the database of the timing repair on routed
-# wires (make eco), whose detailed router starts again from the guides and
-# runs as many passes as the route stage's. The top's reads the route stage's.
+# The final stage of both levels reads the database of the timing repair on
+# routed wires (make eco), whose detailed router starts again from the guides
+# and runs as many passes as the route stage's. The top's global route gets
+# the route stage's ten iterations, and its clock leaves that spread over
+# more than 30 um are split first (run 018: gated leaves of the fill buffer
+# reached flops 100 um apart).
 ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=6
+ECO_ENV_trs_top         = ECO_GR_ITERATIONS=10 ECO_LEAF_SPAN_UM=30 ECO_DRT_ITERATIONS=1
 FINAL_INPUT_trs_slice   = 5_3_eco
+FINAL_INPUT_trs_top     = 5_3_eco
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
 
