@@ -14,6 +14,9 @@
 #   ECO_GR_ITERATIONS   congestion iterations of the global route (60)
 #   ECO_LEAF_SPAN_UM    clock leaf nets whose loads spread wider than this are
 #                       split before the global route; 0 leaves them (0)
+#   ECO_INCR_ITERATIONS congestion iterations of the incremental route during
+#                       the repair, with overflow allowed; 0 keeps the
+#                       router's default (0)
 #   ECO_DRT_ITERATIONS  last pass of the detailed router; 0 runs to its end (0)
 
 source flow/common.tcl
@@ -297,23 +300,46 @@ close $channel
 # ------------------------------------------------------------------------------
 
 # The incremental global route gives the repaired nets new guides and the
-# resizer their parasitics.
-global_route -start_incremental
+# resizer their parasitics. Each repeater that the repair inserts reroutes
+# its nets at once, and global_route -start_incremental sets the router's
+# overflow loop back to its default of 50 iterations: on the top, whose band
+# keeps some overflow, every such update ran that loop over the congested
+# edges, and repair_design had not finished after 55 minutes (a stack taken
+# then showed FastRouteCore::mazeRouteMSMD under updateDirtyRoutes, called
+# from resizeToTargetSlew). ECO_INCR_ITERATIONS sets the loop's length there,
+# with the overflow allowed; the slice, whose route has none, keeps the
+# default.
+# The route that closes the incremental mode gets the first global route's
+# iterations there.
+set incremental_arguments {}
+set end_arguments {}
+if {[env_or ECO_INCR_ITERATIONS 0] > 0} {
+  set incremental_arguments [list -congestion_iterations [env_or ECO_INCR_ITERATIONS 0] -allow_congestion]
+  set end_arguments [list -congestion_iterations [env_or ECO_GR_ITERATIONS 60]]
+}
+global_route -start_incremental {*}$incremental_arguments
 
 # Margins: the router moves wires again after the repair, and flat timing
 # read hold inside the slice a few picoseconds worse than the slice alone
 # (run 013), so hold gets 8 ps. Setup got 5 ps in run 017 and the slice's
 # extracted slack came out at -2.6 ps where the global route read +5.2 ps, so
-# setup gets 12 ps. The last slew repair gets a 20% margin: the slice's
+# setup gets 12 ps. The first slew repair gets a 20% margin, since the slice's
 # sign-off found 203 pins over the limit at SS_aged where this estimate had
-# none (run 017).
+# none (run 017). A 20% margin on the last slew repair, after the timing
+# repair, added 569 buffers in 303 nets of the slice and left setup at -14.4 ps
+# and hold at -12.3 ps (first attempt of run 019), so that one keeps 10%, and
+# setup and hold are repaired once more after it.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 12 -repair_tns 100 -max_passes 200
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
-set_dont_use $delay_cells
+proc repair_setup_and_hold {delay_cells} {
+  repair_timing -setup -setup_margin 12 -repair_tns 100 -max_passes 200
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+  set_dont_use $delay_cells
+}
 repair_design -slew_margin 20 -cap_margin 10
+repair_setup_and_hold $delay_cells
+repair_design -slew_margin 10 -cap_margin 10
+repair_setup_and_hold $delay_cells
 
 legalize_changed_cells $cells_before $build_dir/5_3_eco.check_placement.rpt
 
@@ -368,7 +394,7 @@ puts $channel "\nRepair: $new_cells new cells, $resized_cells resized or moved, 
 close $channel
 
 set congestion_report $build_dir/5_3_eco.congestion.rpt
-global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion {*}$end_arguments
 estimate_parasitics -global_routing
 
 # The incremental route gives some repaired nets longer wires than the repair
@@ -379,10 +405,10 @@ if {$slew_misses > 0} {
   set channel [open $report a]
   puts $channel "\nAfter the incremental route: $slew_misses slew misses, repaired again"
   close $channel
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 10
+  global_route -start_incremental {*}$incremental_arguments
+  repair_design -slew_margin 10 -cap_margin 10
   legalize_changed_cells $cells_before $build_dir/5_3_eco.check_placement.rpt
-  global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+  global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion {*}$end_arguments
   estimate_parasitics -global_routing
 }
 tee -file $report -append -quiet {puts "\nAfter the incremental route, global-route parasitics"}

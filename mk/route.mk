@@ -35,7 +35,7 @@ ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAI
 # more than 30 um are split first (run 018: gated leaves of the fill buffer
 # reached flops 100 um apart).
 ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=6
-ECO_ENV_trs_top         = ECO_GR_ITERATIONS=10 ECO_LEAF_SPAN_UM=30 ECO_DRT_ITERATIONS=1
+ECO_ENV_trs_top         = ECO_GR_ITERATIONS=10 ECO_INCR_ITERATIONS=1 ECO_LEAF_SPAN_UM=30 ECO_DRT_ITERATIONS=1
 FINAL_INPUT_trs_slice   = 5_3_eco
 FINAL_INPUT_trs_top     = 5_3_eco
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
