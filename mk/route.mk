@@ -28,16 +28,18 @@ TRUNK_LAYERS            = $(TRUNK_LAYERS_$(LEVEL))
 ROUTE_ENV_trs_slice     = ROUTE_REPAIR=0 ROUTE_DRT_ITERATIONS=6
 ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0 ROUTE_DRT_ITERATIONS=1
 
-# The final stage of both levels reads the database of the timing repair on
-# routed wires (make eco), whose detailed router starts again from the guides
-# and runs as many passes as the route stage's. The top's global route gets
-# the route stage's ten iterations, and its clock leaves that spread over
-# more than 30 um are split first (run 018: gated leaves of the fill buffer
-# reached flops 100 um apart).
+# The slice's final stage reads the database of the timing repair on routed
+# wires (make eco), whose detailed router starts again from the guides and
+# runs as many passes as the route stage's. The top's reads the route stage's:
+# its repair (make eco LEVEL=trs_top: ten global-route iterations, clock
+# leaves that spread over more than 30 um split first) did not finish in run
+# 019, since every repeater that repair_design inserted reran the incremental
+# router's overflow count over the whole grid of the congested band: no report
+# line after 55 minutes with the default 50 congestion iterations, nor after
+# 18 minutes with one.
 ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=6
 ECO_ENV_trs_top         = ECO_GR_ITERATIONS=10 ECO_INCR_ITERATIONS=1 ECO_LEAF_SPAN_UM=30 ECO_DRT_ITERATIONS=1
 FINAL_INPUT_trs_slice   = 5_3_eco
-FINAL_INPUT_trs_top     = 5_3_eco
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
 
