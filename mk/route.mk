@@ -31,14 +31,11 @@ ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAI
 # The slice's final stage reads the database of the timing repair on routed
 # wires (make eco), whose detailed router starts again from the guides and
 # runs as many passes as the route stage's. The top's reads the route stage's:
-# its repair (make eco LEVEL=trs_top: ten global-route iterations, clock
-# leaves that spread over more than 30 um split first) did not finish in run
-# 019, since every repeater that repair_design inserted reran the incremental
-# router's overflow count over the whole grid of the congested band: no report
-# line after 55 minutes with the default 50 congestion iterations, nor after
-# 18 minutes with one.
+# on the top the repair did not finish (run 019), since every repeater that
+# repair_design inserted rerouted its nets through the incremental router,
+# whose overflow loop and overflow count ran over the whole congested band
+# each time.
 ECO_ENV_trs_slice       = ECO_DRT_ITERATIONS=6
-ECO_ENV_trs_top         = ECO_GR_ITERATIONS=10 ECO_INCR_ITERATIONS=1 ECO_LEAF_SPAN_UM=30 ECO_DRT_ITERATIONS=1
 FINAL_INPUT_trs_slice   = 5_3_eco
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
