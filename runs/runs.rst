@@ -28,6 +28,9 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow  DRC 
 016    trs_top    1259297  clock tree    -5.8    -56.6     -29.5                     95,273 die
 017    trs_slice  0b46a59  sign-off      -3.1    -4.2      +7.3    0         0        4,985
 018    trs_top    0b46a59  sign-off      -359.0  -144,400  -270   1,213     67,624   95,273 die
+019    trs_top    3d717a2  repair (GR)   -269.4  -75,632   -228   1,118              95,273 die
+019    trs_slice  3d717a2  final         -0.6    -1.2      +5.3   0         85
+020    trs_top    83875b7  clock tree    -18.4   -157.2    -22.3                     95,273 die
 =====  =========  =======  ============  ======  ========  =====  ========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -51,6 +54,12 @@ Run 016 rebuilt the top on run 014's slice with run 015's floorplan, through its
 Run 017 put the timing repair on routed wires into the slice's path to GDS (sign-off's slack: the
 worst of setup and output setup; TNS from the final stage). Run 018 routed run 016's top to GDS with
 run 017's slice and ran its sign-off.
+
+Run 019 tried the repair on routed wires at the top (its row: the global route's estimate before the
+repair, which did not finish) and sharper margins for the slice (its row: the final stage's extraction,
+with the router's count after seven passes); neither was kept, and the slice was rebuilt with run 017's
+stage. Run 020 tried the fixes of branch ``rebuild`` on run 016's top; its row is the tree stage with
+the clock leaves split, on an uncommitted copy of ``flow/cts.tcl``, which was not kept.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
 by ``signoff run ... --record`` (run 017 for the slice, run 018 for the top); the check record compares later runs with it.

@@ -81,7 +81,7 @@ targets:
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan LEVEL=trs_slice`, `make scan-sim` | scan insertion after placement, and the shift simulation through every chain |
 | `make cts`, `make route`, `make final` | clock tree, routing and fill, GDS, netlist and SPEF of one level |
-| `make eco LEVEL=trs_slice` | timing repair on the routed slice: every wire removed, a new global route, repair on its parasitics and a new detailed route; the slice's final stage reads it (run 017) |
+| `make eco LEVEL=trs_slice` | timing repair on the routed slice: every wire removed, a new global route, repair on its parasitics and a new detailed route; the slice's final stage reads it (run 017; at the top it did not finish, run 019) |
 | `make scan-hops LEVEL=...` | a report on the tree database: what each hold cell feeds, and scan hops on one leaf, behind one clock gate or between gates |
 | `make route-trial LEVEL=... TRIAL_DB=...` | a global route of any placed database, overflow allowed, to judge a floorplan |
 | `make abstract LEVEL=trs_slice` | the slice's LEF and its Liberty for each corner from the routed slice, one corner a session |
@@ -138,10 +138,16 @@ Open, each listed in `signoff/pending` with its figure:
   design-rule deck 6,423 markers.
   Routing finds 61,391 rule violations. Setup misses by 359.0 ps at `SS_aged` (slice request pointers to
   the data macros across the band; met at TT and FF), hold by 269.6 ps at FF on the fill buffer, whose gated clock leaves arrive late with 507 ps
-  transitions on the routed wires, and IR drop is 4.11% and 4.38% against 2.2%. The top's route stage repairs
-  nothing on its routed wires; the repair stage that the slice now uses (run 017) is not yet tried there. Equivalence fails on
-  the first slice's eight scan inputs, which the scan stage feeds from the top's chain segments, and the
-  comparison with the RTL fails where synthesis merged equal registers.
+  transitions on the routed wires, and IR drop is 4.11% and 4.38% against 2.2%, highest at the slices
+  (doubling the M8 and M9 straps brought it to 3.17% and 3.44% in a trial, run 020). The top's route stage
+  repairs nothing on its routed wires: the slice's repair stage did not finish at the top, where every
+  repeater that it inserted reran the incremental router over the congested band (run 019). Equivalence
+  fails on the first slice's eight scan inputs, which the scan stage feeds from the top's chain segments,
+  and the comparison with the RTL fails where synthesis widened memories and merged equal registers.
+- Fixes for the last three stand on branch `rebuild` (commit 83875b7) and are not yet built to GDS: synthesis
+  without memory widening and without merged flops, and the top's scan segment after slice 3. Sign-off's
+  rtl passes on the synthesized top and its equiv on a scanned copy of run 016's top, and the scan shift
+  simulation passes on it (run 020). Both levels must be rebuilt from synthesis for them.
 
 The sign-off runs: the slice (run 017) gives SIGNOFF FAIL only on its router-violation pending row, which
 commit a0d2708 removes (`--only routing` then passes), with 23 checks passed and ir, slack and electrical
