@@ -103,3 +103,22 @@ What this gives the next rebuild
 - The top's repair after routing waits for a global route without overflow.
 - The slice keeps run 017's repair; its transition misses at the repair's delay cells and the 1.1 ps
   and 3.1 ps on ``req_ptr[25]`` stay open (``trs_slice:slack``, ``trs_slice:electrical``).
+
+Slice: rebuilt and signed off again
+===================================
+
+``make abstract LEVEL=trs_slice`` at commit 2b3c177 rebuilt the slice from run 017's stage: the
+router's passes (17,824, 3,937, 2,703, 176, 67, 0) and the final extraction (-2.6 ps, TNS -4.2 ps) are
+run 017's, and ``make final LEVEL=trs_top`` found the top's final stage up to date. ``signoff run
+signoff/trs_slice.toml -j 4 --record`` (30 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed    203 / 14 / 6 pins over at SS_aged / TT / FF
+   OPEN  slack        34 of 36 items passed   setup -1.1 ps, output setup -3.1 ps at SS_aged
+   OPEN  ir           0 of 2 items passed     0.98929 % on VDD, 0.999 % on VSS
+   SIGNOFF OPEN trs_slice (not signed off): 24 passed; open: ir, slack, electrical
+
+with lvs, drc, routing, equiv, rtl, clocks, gatesim and mutants passing; ``runs/signoff.csv`` kept its
+figures. The top's ``signoff run signoff/trs_top.toml --only levels`` then read ``OPEN`` (the slice's
+report says OPEN) where run 018 had failed it.

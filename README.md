@@ -149,14 +149,15 @@ Open, each listed in `signoff/pending` with its figure:
   rtl passes on the synthesized top and its equiv on a scanned copy of run 016's top, and the scan shift
   simulation passes on it (run 020). Both levels must be rebuilt from synthesis for them.
 
-The sign-off runs: the slice (run 017) gives SIGNOFF FAIL only on its router-violation pending row, which
-commit a0d2708 removes (`--only routing` then passes), with 23 checks passed and ir, slack and electrical
-open. The top's run (run 018, 2 h 35 min at four jobs) gives SIGNOFF FAIL with 19 checks passed (among
+The sign-off runs: the slice's layout of run 017, rebuilt from commit 2b3c177 and signed off again in run
+019, gives SIGNOFF OPEN with 24 checks passed (among them lvs, drc, routing, equiv, rtl, clocks, gatesim and
+mutants) and ir, slack and electrical open, with run 017's figures. The top's run (run 018, 2 h 35 min at four jobs) gives SIGNOFF FAIL with 19 checks passed (among
 them structure, crossings, bench, gatesim, coverage, mutants, grid, power, sdc, constrained and
 exceptions); it fails routing (61,391 rule violations), drc (6,423 markers in 15 rules on 203 of 1,012
 windows), lvs (2,415 shorts), ir, equiv (the eight scan inputs), rtl (registers that synthesis merged have
 no partner in the RTL), clocks (port-register spread and the fill buffer's leaf transitions) and levels
-(the slice's run says FAIL), and leaves slack and electrical open.
+(the slice's run then said FAIL; `--only levels` reads OPEN after run 019), and leaves slack and
+electrical open.
 
 Where `signoff` itself could not serve the design, a pending row would start with 'tool:'; there is none.
 
