@@ -241,12 +241,69 @@ dict for {root members} $domains {
 # to a hardened block's scan input, the port's repeaters are removed and the
 # segment ends at that pin. Otherwise it ends at the scan_out port, whose tie
 # cell is removed and which the last flop drives through its port buffer.
+#
+# With scan_segment_after_blocks set (the top), the segment of a chain that
+# runs through blocks follows the last block instead: it starts at the net
+# that the block's scan output drives and ends at the first load of that net
+# on its way to the scan_out port. The first block's scan input then stays on
+# its scan_in port, as in the RTL, which the equivalence check compares (the
+# top of run 018 had the segment ahead of u_slice0 and 8 of its macro inputs
+# differed).
+proc block_of_scan_out {out_port} {
+  set net [$out_port getNet]
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $driver
+    }
+    if {![is_repeater $inst] || [is_inverter $inst]} {
+      return ""
+    }
+    set net [[lindex [signal_pin $inst INPUT] 0] getNet]
+  }
+}
+
+proc block_domain {block_inst domains} {
+  foreach iterm [$block_inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [dict exists $domains [clock_root [$iterm getNet]]]} {
+      return [clock_root [$iterm getNet]]
+    }
+  }
+  flow_fail "[$block_inst getName] has no clock of a scan domain"
+}
+
+set after_blocks [expr {[info exists scan_segment_after_blocks] && $scan_segment_after_blocks}]
 set segments {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
     flow_fail "chain $chain has no scan_in or scan_out port"
+  }
+
+  set exit [expr {$after_blocks ? [block_of_scan_out $out_port] : ""}]
+  if {$exit ne ""} {
+    set block_net [$exit getNet]
+    set loads [net_loads $block_net]
+    if {[llength $loads] > 1} {
+      flow_fail "[[$exit getInst] getName]/[[$exit getMTerm] getName] fans out to [llength $loads] pins"
+    }
+    if {[llength $loads] == 1} {
+      set end_pin [lindex $loads 0]
+    } else {
+      # The block drives the port itself.
+      set end_pin $out_port
+    }
+    $end_pin disconnect
+    set block_inst [$exit getInst]
+    lappend segments [dict create chain $chain domain [block_domain $block_inst $domains] start $block_net \
+      start_xy [pin_xy $exit] end_pin $end_pin end_xy [pin_xy $out_port] tie ""]
+    puts "Chain $chain: [$block_inst getName]/[[$exit getMTerm] getName] to scan_out\[$chain\]"
+    continue
   }
 
   set repeaters {}
@@ -277,15 +334,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbNet_destroy $output
     }
     set block_inst [$entry getInst]
-    set domain ""
-    foreach iterm [$block_inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [dict exists $domains [clock_root [$iterm getNet]]]} {
-        set domain [clock_root [$iterm getNet]]
-      }
-    }
-    if {$domain eq ""} {
-      flow_fail "[$block_inst getName] has no clock of a scan domain"
-    }
+    set domain [block_domain $block_inst $domains]
     lappend segments [dict create chain $chain domain $domain start [$in_port getNet] \
       start_xy [pin_xy $in_port] end_pin $entry end_xy [pin_xy $entry] tie ""]
     puts "Chain $chain: scan_in\[$chain\] to [$block_inst getName]/[[$entry getMTerm] getName], [llength $repeaters] repeaters removed"

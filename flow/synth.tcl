@@ -74,9 +74,42 @@ hierarchy -check -top $level
 
 # No adder cells and no early ABC pass. ABC maps the arithmetic for delay
 # with the rest of the logic, which is faster than the FA and HA cells.
-synth -top $level -flatten -noabc -run :fine
-opt -purge
-synth -top $level -flatten -noabc -run fine:check
+#
+# The steps of Yosys's synth script up to its check, written out for two
+# changes that the RTL comparison of sign-off asks for (run 018 at the top:
+# 1,617 registers of the RTL had no partner in the netlist):
+# - memories are mapped to flops without widening, so that an array's flops
+#   keep the RTL's entry and bit indices (memory_share had packed the eight
+#   entries of mshr_line into two words of 104 bits);
+# - opt merges no equal flops (-keepdc), so that every register of the RTL
+#   keeps one of its own (slice_phase[2][0] and [3][0] were merged into
+#   slice_phase[0][0] and [1][0]).
+# On the top this gives 9,384 flops where the stock script gave 9,350.
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff -keepdc
+yosys fsm
+yosys opt -keepdc
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt -keepdc
+yosys memory -nomap -nowiden
+yosys opt_clean
+yosys opt -purge -keepdc
+yosys opt -fast -full -keepdc
+yosys memory_map
+yosys opt -full -keepdc
+yosys techmap
+yosys opt -fast -keepdc
+yosys hierarchy -check
+yosys check
 
 # Flops are named after their output bits, so that equivalence can match
 # them to the RTL registers.
@@ -113,7 +146,7 @@ foreach cell $flop_dont_use {
     lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty $seq_lib {*}$dont_use_args
-opt
+opt -keepdc
 
 # ============================================================================
 # Logic mapping

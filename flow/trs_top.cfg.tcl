@@ -112,6 +112,9 @@ set tap_distance         25
 # ------------------------------------------------------------------------------
 set scan_chains          9
 set scan_ports           {scan_in scan_out}
+# Chains 0 to 7 run through the slices from their scan_in ports, and the top's
+# own segment follows slice 3 (flow/scan.tcl).
+set scan_segment_after_blocks 1
 
 # ------------------------------------------------------------------------------
 # Clock tree
