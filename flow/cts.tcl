@@ -51,19 +51,21 @@ puts "Clock tree: [expr {[llength $macro_clock_pins] / 2}] SRAM and [expr {[llen
 set_wire_rc -clock -layer [lindex $trunk_layers 0]
 estimate_parasitics -placement
 
+# Leaf clusters of up to 16 registers within 20 um, unless the level's
+# settings in mk/route.mk say otherwise (CTS_LEAF_SIZE, CTS_LEAF_UM).
 set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_buffers       {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set leaf_cluster_size   16
-set leaf_cluster_um     20
+set leaf_cluster_size   [env_or CTS_LEAF_SIZE 16]
+set leaf_cluster_um     [env_or CTS_LEAF_UM 20]
 
-clock_tree_synthesis \
-  -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers \
-  -sink_clustering_enable \
-  -sink_clustering_size $leaf_cluster_size \
-  -sink_clustering_max_diameter $leaf_cluster_um \
-  -balance_levels \
-  -apply_ndr none
+# With CTS_LEAF_CLUSTERS=0 the tree builder splits the sinks by region
+# alone, down to its own leaf size, instead of clustering them first.
+set cts_arguments [list -root_buf $clock_root_buffer -buf_list $clock_buffers]
+if {[env_or CTS_LEAF_CLUSTERS 1]} {
+  lappend cts_arguments -sink_clustering_enable -sink_clustering_size $leaf_cluster_size \
+    -sink_clustering_max_diameter $leaf_cluster_um
+}
+clock_tree_synthesis {*}$cts_arguments -balance_levels -apply_ndr none
 
 repair_clock_nets
 detailed_placement

@@ -60,8 +60,8 @@ export CTS_INPUT TRUNK_LAYERS PYTHON
 
 cts: $(CTS_NEEDS)
 	$(call stamped,clock tree $(LEVEL),$(PNR_DIR)/5_1_cts.stamp,\
-	    $(PNR_INPUTS) flow/cts.tcl $(PNR_DIR)/$(CTS_INPUT).stamp constraints/$(LEVEL).func.sdc $(CTS_INPUTS_$(LEVEL)),$(LEVEL) $(FLOW_THREADS) $(CTS_INPUT) $(TRUNK_LAYERS),\
-	    THREADS=$(FLOW_THREADS) $(call run_openroad,flow/cts.tcl,$(PNR_DIR)/5_1_cts.log))
+	    $(PNR_INPUTS) flow/cts.tcl $(PNR_DIR)/$(CTS_INPUT).stamp constraints/$(LEVEL).func.sdc $(CTS_INPUTS_$(LEVEL)),$(strip $(LEVEL) $(FLOW_THREADS) $(CTS_INPUT) $(TRUNK_LAYERS) $(CTS_ENV_$(LEVEL))),\
+	    $(CTS_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) $(call run_openroad,flow/cts.tcl,$(PNR_DIR)/5_1_cts.log))
 	@sed -n '/^After repair/,/^tns min/p' $(PNR_DIR)/5_1_cts.rpt
 
 route: cts
