@@ -34,6 +34,11 @@ set gpl_options {}
 if {[info exists place_routability_driven] && $place_routability_driven} {
   lappend gpl_options -routability_driven
 }
+# A level may pad its cells by whole sites on either side (its configuration
+# sets the same padding for the legalizer).
+if {[info exists place_padding_sites] && $place_padding_sites > 0} {
+  lappend gpl_options -pad_left $place_padding_sites -pad_right $place_padding_sites
+}
 global_placement -timing_driven {*}$gpl_options -density $place_density
 
 # Repair buffers from the timing-driven passes join the supply nets here.

@@ -110,6 +110,19 @@ set straps(M9)           {width 1.6   spacing 1.6   pitch 12.5  offset 3.0}
 # so the density stays at 60% (run 012).
 set place_density        0.60
 set place_routability_driven 1
+
+# The detailed router of run 018 left 67,624 violations, 81% of them shorts,
+# end-of-line keep-outs and spacing on M2 to M4, in the densest 20 um bins:
+# the channels between the data macros at 58% to 83% of their free area hold
+# 1,200 to 3,200 markers each, while the bins under 30% hold almost none.
+# Cells are padded by one site on either side, in global placement and in
+# every legalization after it, to spread the pins that the router reaches on
+# M1 and M2. The padding is set here, before each stage loads its database,
+# since every stage sources this file.
+set place_padding_sites  1
+if {[info commands set_placement_padding] ne ""} {
+  set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
+}
 set setup_margin_ps      0
 set tap_distance         25
 
