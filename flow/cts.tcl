@@ -8,6 +8,19 @@ source flow/procs.tcl
 source flow/$level.cfg.tcl
 set_thread_count $::env(THREADS)
 
+# Legalization. On a level whose cells are padded (the top), a full macro
+# channel can leave a few cells with no legal site within the legalizer's
+# reach (run 022: 7 input buffers at the south pins after the tree); the
+# legalizer then runs again with a reach of 2,000 sites and 400 rows. A level
+# that legalizes at the first try runs exactly as before.
+proc legalize {args} {
+  if {[catch {detailed_placement {*}$args} message]} {
+    puts "Legalization failed ($message), run again with a reach of 2000 sites and 400 rows"
+    detailed_placement -max_displacement {2000 400}
+  }
+}
+
+
 set cts_input    [env_or CTS_INPUT 4_3_scan]
 set trunk_layers [env_or TRUNK_LAYERS {M5 M6}]
 
@@ -68,7 +81,7 @@ if {[env_or CTS_LEAF_CLUSTERS 1]} {
 clock_tree_synthesis {*}$cts_arguments -balance_levels -apply_ndr none
 
 repair_clock_nets
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -211,7 +224,7 @@ foreach clock [all_clocks] {
   }
 }
 
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -278,7 +291,7 @@ set reach {60 60}
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-detailed_placement -max_displacement $reach
+legalize -max_displacement $reach
 estimate_parasitics -placement
 
 # The fakeram inputs need about 50 ps of hold, and the kit's delay cells fix
@@ -297,11 +310,11 @@ set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 set hold_buffers [expr {[llength [$block getInsts]] - $instances_before_hold}]
 
-detailed_placement -max_displacement $reach
+legalize -max_displacement $reach
 optimize_mirroring
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffering
-detailed_placement -max_displacement $reach
+legalize -max_displacement $reach
 
 check_placement -verbose -report_file_name $build_dir/5_1_cts.check_placement.rpt
 if {[file exists $build_dir/5_1_cts.check_placement.rpt] &&

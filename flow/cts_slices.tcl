@@ -26,10 +26,10 @@ foreach {iterm net_name} $slice_clock_pins {
   add_clock_buffer clkbuf_slice_$slice_index $clock_root_buffer $root_net [list $iterm] $pin_x $pin_y
   incr slice_index
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # A delay buffer beside the feed's driver takes the given loads.
@@ -90,6 +90,6 @@ for {set round 0} {$round < 24} {incr round} {
   }
   incr delay_index
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 puts "Clock tree: $delay_index delay buffers balance the slices"

@@ -8,6 +8,19 @@ source flow/procs.tcl
 source flow/$level.cfg.tcl
 set_thread_count $::env(THREADS)
 
+# Legalization. On a level whose cells are padded (the top), a full macro
+# channel can leave a few cells with no legal site within the legalizer's
+# reach (run 022: 7 input buffers at the south pins after the tree); the
+# legalizer then runs again with a reach of 2,000 sites and 400 rows. A level
+# that legalizes at the first try runs exactly as before.
+proc legalize {args} {
+  if {[catch {detailed_placement {*}$args} message]} {
+    puts "Legalization failed ($message), run again with a reach of 2000 sites and 400 rows"
+    detailed_placement -max_displacement {2000 400}
+  }
+}
+
+
 set trunk_layers [env_or TRUNK_LAYERS {M5 M6}]
 
 load_design $build_dir/5_1_cts.odb
@@ -41,7 +54,7 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB
 unset_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 set_dont_use $delay_cells
-detailed_placement -max_displacement {60 60}
+legalize -max_displacement {60 60}
 check_placement -verbose -report_file_name $build_dir/5_2_route.check_placement.rpt
 if {[file exists $build_dir/5_2_route.check_placement.rpt] &&
     [file size $build_dir/5_2_route.check_placement.rpt] > 0} {
@@ -175,7 +188,7 @@ if {$repair_routed} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
   set_dont_use $delay_cells
   repair_design -slew_margin 10 -cap_margin 10
-  detailed_placement -max_displacement {60 60}
+  legalize -max_displacement {60 60}
   # The repaired design is routed again without the trunk rule. With it, the
   # router kept dropping the rule net by net and restarting (run 009), so the
   # trunks are routed at default spacing on their own layers. Any overflow
