@@ -10,16 +10,18 @@ set_thread_count $::env(THREADS)
 
 # Legalization. On a level whose cells are padded (the top), a full macro
 # channel can leave a few cells with no legal site within the legalizer's
-# reach (run 022: 7 input buffers at the south pins after the tree); the
-# legalizer then runs again with a reach of 2,000 sites and 400 rows. A level
-# that legalizes at the first try runs exactly as before.
+# default reach (run 022: 7 input buffers at the south pins after the tree,
+# DPL-0036). Such a level legalizes with a reach of 2,000 sites and 400 rows
+# from the first try, since check_placement goes on reporting the cells of a
+# failed try after a later one has placed them. A level without padding
+# legalizes exactly as before.
 proc legalize {args} {
-  if {[catch {detailed_placement {*}$args} message]} {
-    puts "Legalization failed ($message), run again with a reach of 2000 sites and 400 rows"
+  if {[info exists ::place_padding_sites] && $::place_padding_sites > 0} {
     detailed_placement -max_displacement {2000 400}
+  } else {
+    detailed_placement {*}$args
   }
 }
-
 
 set trunk_layers [env_or TRUNK_LAYERS {M5 M6}]
 
