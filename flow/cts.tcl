@@ -8,19 +8,17 @@ source flow/procs.tcl
 source flow/$level.cfg.tcl
 set_thread_count $::env(THREADS)
 
-# Legalization. On a level whose cells are padded (the top), a full macro
-# channel can leave a few cells with no legal site within the legalizer's
-# default reach (run 022: 7 input buffers at the south pins after the tree,
-# DPL-0036). Such a level legalizes with a reach of 2,000 sites and 400 rows
-# from the first try, since check_placement goes on reporting the cells of a
-# failed try after a later one has placed them. A level without padding
-# legalizes exactly as before.
+# Legalization. A level whose cells are padded (the top) places them padded,
+# but from the tree on it legalizes them without the padding: with it, the
+# full channels between data macros at the south pins had no legal site for
+# 7 cells after the tree (run 022, DPL-0036), and with a wider reach the
+# legalizer left 6 of them overlapping. A level without padding legalizes
+# as before.
 proc legalize {args} {
   if {[info exists ::place_padding_sites] && $::place_padding_sites > 0} {
-    detailed_placement -max_displacement {2000 400}
-  } else {
-    detailed_placement {*}$args
+    set_placement_padding -global -left 0 -right 0
   }
+  detailed_placement {*}$args
 }
 
 set cts_input    [env_or CTS_INPUT 4_3_scan]
