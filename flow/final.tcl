@@ -16,6 +16,14 @@ read_constraints $sdc_func $build_dir/6_final.sdc.log
 
 set block [ord::get_db_block]
 
+# The top pads its cells by one site in placement (its configuration sets the
+# padding before each stage loads its database). The fill closes every gap,
+# so the padding is taken off here, as from the tree on: with it, the
+# placement check after the fill failed its padding check on 11,151 cells.
+if {[info exists place_padding_sites] && $place_padding_sites > 0} {
+  set_placement_padding -global -left 0 -right 0
+}
+
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
@@ -32,6 +40,9 @@ filler_placement $fillers
 if {[llength [instances_of TAPCELL*]] != $taps_before} {
   flow_fail "fill changed the tap count from $taps_before"
 }
+# check_placement writes its report only when it finds a violation, so the
+# report of an earlier failed run is removed first.
+file delete -force $build_dir/6_final.check_placement.rpt
 check_placement -verbose -report_file_name $build_dir/6_final.check_placement.rpt
 if {[file exists $build_dir/6_final.check_placement.rpt] &&
     [file size $build_dir/6_final.check_placement.rpt] > 0} {
