@@ -31,6 +31,10 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow  DRC 
 019    trs_top    3d717a2  repair (GR)   -269.4  -75,632   -228   1,118              95,273 die
 019    trs_slice  3d717a2  final         -0.6    -1.2      +5.3   0         85
 020    trs_top    83875b7  clock tree    -18.4   -157.2    -22.3                     95,273 die
+021    trs_top    bec746c  clock tree    -134.9  -4,930                              95,273 die
+021    trs_top    bec746c  global route  -392.4  -70,203   -142   11,335             95,273 die
+022    trs_slice  af39e22  sign-off      -16.8   -146.3    +5.3   0         0        4,982
+022    trs_top    3677798  final         -334.7  -168,479  -224   1,042     49,918   95,273 die
 =====  =========  =======  ============  ======  ========  =====  ========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -61,5 +65,11 @@ with the router's count after seven passes); neither was kept, and the slice was
 stage. Run 020 tried the fixes of branch ``rebuild`` on run 016's top; its row is the tree stage with
 the clock leaves split, on an uncommitted copy of ``flow/cts.tcl``, which was not kept.
 
+Run 021 holds trials on copies of run 018's top and run 017's slice: its first row is the top's tree
+without leaf clustering (setup after the tree's repair; stopped in its hold repair), its second the
+resistance-aware global route (not kept); its grid trials have no row. Run 022 rebuilt both levels from
+synthesis with run 020's fixes: its slice row is sign-off's (slack: the worst of setup and output
+setup; TNS from the final stage; area: sign-off's cell area), its top row the final stage's extraction of the rebuilt top (router count after two passes; no sign-off run yet).
+
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
-by ``signoff run ... --record`` (run 017 for the slice, run 018 for the top); the check record compares later runs with it.
+by ``signoff run ... --record`` (run 022 for the slice, run 018 for the top); the check record compares later runs with it.

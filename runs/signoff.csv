@@ -3,18 +3,18 @@ trs_slice,bench_dispatch_per_bank_cycle,0.5719
 trs_slice,bench_hit_latency_cycles,8
 trs_slice,bench_loaded_latency_cycles,102.21
 trs_slice,bench_retry_latency_cycles,10
-trs_slice,cell_area_um2,4985.32
-trs_slice,core_area_um2,10452.8
-trs_slice,die_area_um2,11355.6
+trs_slice,cell_area_um2,4982.22
+trs_slice,core_area_um2,10458.5
+trs_slice,die_area_um2,11361.6
 trs_slice,excepted_endpoints,0
 trs_slice,exceptions,2
-trs_slice,hold_slack_ns,0.007272
+trs_slice,hold_slack_ns,0.005301
 trs_slice,period_ns,1.176
-trs_slice,power_mw,30.647
-trs_slice,setup_slack_ns,-0.003067
-trs_slice,synth_cells,22720
-trs_slice,timed_endpoints,30226
-trs_slice,wire_length_um,312157
+trs_slice,power_mw,30.7072
+trs_slice,setup_slack_ns,-0.01675
+trs_slice,synth_cells,22786
+trs_slice,timed_endpoints,30314
+trs_slice,wire_length_um,311773
 trs_top,bench_dispatch_per_bank_cycle,0.5719
 trs_top,bench_hit_latency_cycles,8
 trs_top,bench_loaded_latency_cycles,102.21

@@ -11,10 +11,11 @@ throttle and the register port. The target is ASAP7 at 850 MHz (1.176 ns) at the
 
 The design is **not signed off**. The RTL, testbench, models, constraints and the flow of both levels exist
 at full size, and the RTL is frozen. Both levels have been routed to GDS and run through `signoff run` in
-every mode and corner. The slice (run 017) routes clean and misses setup by 3.1 ps on one output, the
-transition limit on 203 pins and IR drop; the top (run 018, on run 017's slice) is routed to a dirty GDS,
-with 67,624 router violations left in the band, setup -359.0 ps and hold -269.6 ps. Section "Status" lists
-what is open.
+every mode and corner. Both were then rebuilt from synthesis with the fixes for the top's RTL and
+equivalence checks (run 022): the rebuilt slice routes clean and misses setup by 16.8 ps, the transition
+limit on 153 pins and IR drop; the top's last routed layout is still run 018's (on run 017's slice), a dirty
+GDS with 67,624 router violations left in the band, setup -359.0 ps and hold -269.6 ps; its rebuild
+(run 022) is routed to GDS with 49,918 router violations after two passes and not yet signed off. Section "Status" lists what is open.
 
 ## Targets and results
 
@@ -24,23 +25,23 @@ Each figure names the run that gave it. Run records are in `runs/`.
 |---|---|---|---|
 | Node dispatches per bank per cycle, sustained workload | at least 0.5 | 0.572 | `signoff --only bench`, run `+test=workload`, commit cc3876f |
 | Box result to next dispatch on a hit, idle slice and bank | at most 11 cycles | 8 cycles (10 with one arbitration loss) | run `+test=latency`, commit cc3876f |
-| Testbench runs passing | 12 of 12 | 12 of 12 in RTL; gate level (3 random seeds and all ones, synthesized and final netlists): 24 of 24 at each level | `signoff run`, slice run 017 and top run 018 |
+| Testbench runs passing | 12 of 12 | 12 of 12 in RTL; gate level (3 random seeds and all ones, synthesized and final netlists): 24 of 24 at each level | `signoff run`, slice run 022 and top run 018 |
 | Mutants caught, general and control | 85% and 70% | top: 30 of 30 (100%), 17 of 20 (85%); slice: 26 of 30 (87%), 17 of 20 (85%) | `signoff --only mutants`, top commit cc3876f (run 007), slice commit 10cb31c (run 012) |
 | RTL lines and branches covered | 90% | 100% and 99.5% | `signoff --only coverage`, commit a4f203f, run 007 |
-| Cells, slice partition | about 26,000 (bar 52,000) | 22,720 synthesized, 32,206 after the tree (2,068 hold cells), 32,834 placed after the repair on routed wires | runs 014 (commit f77c3b8) and 017 (commit 0b46a59) |
-| Cells, top level | about 18,000 (bar 36,000) | 41,274 synthesized, 81,150 after the tree (8,940 hold cells) | run 012, commit e4eef86 |
+| Cells, slice partition | about 26,000 (bar 52,000) | 22,786 synthesized, 32,220 after the tree (2,003 hold cells), 32,814 placed after the repair on routed wires | run 022 (commit af39e22) |
+| Cells, top level | about 18,000 (bar 36,000) | 42,113 synthesized (run 022, commit af39e22); 81,150 after the tree with 8,940 hold cells (run 012, commit e4eef86) | runs 012 and 022 |
 | Cells in all | about 122,000 | 132,154 synthesized; 211,195 instances in the flat netlist of the routed design (4 x 32,834 slice, run 017; top of run 018) (open) | runs 017 and 018, `make flat-timing` |
 | SRAM macros | 28 | 28 (16 in the slices, 12 in the top) | RTL |
-| Setup slack at SS_aged after placement, slice | about -60 ps or better | +10.2 ps (ideal clocks) | run 014, commit f77c3b8 |
-| Setup slack at SS_aged after placement, top | about -60 ps or better | -25.5 ps (ideal clocks) with the tags in the macro row, on run 012's slice | run 015, commit 63e31c7 |
+| Setup slack at SS_aged after placement, slice | about -60 ps or better | +15.1 ps (ideal clocks) | run 022, commit af39e22 |
+| Setup slack at SS_aged after placement, top | about -60 ps or better | -4.9 ps (ideal clocks), cells padded by one site, on run 022's slice | run 022, commit af39e22 |
 | Starting utilization of the outline | 52% | 48.4%, die 432.43 x 220.32 um (open: the slice row sets the width) | run 010, commit 8fd936a |
-| Clock insertion and skew, slice | 240 ps and 50 ps | 236.6 to 349.7 ps and 113.1 ps (open) | run 014, commit f77c3b8 |
+| Clock insertion and skew, slice | 240 ps and 50 ps | 239.5 to 353.4 ps and 113.9 ps (open) | run 022, commit af39e22 |
 | Clock insertion to the slice pins, top | 220 ps | about 216 ps (run 012); the top's own registers and SRAMs 428.9 to 726.8 ps after the tree (run 016) and 484.2 to 1,080.9 ps on the routed wires (run 018) (open) | runs 012, 016 and 018 |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
-| Setup and hold after routing, every mode and corner | met | slice: setup -1.1 ps and output setup -3.1 ps at SS_aged (met at TT and FF), hold met (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | `signoff run`, slice run 017 (commit 0b46a59), top run 018 (commit a0d2708) |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.99% on VDD, 1.00% on VSS (open); top 4.11% on VDD, 4.38% on VSS at the slices, from the bump model (open) | `signoff run`, slice run 017, top run 018 |
+| Setup and hold after routing, every mode and corner | met | slice: setup -16.8 ps and output setup -9.3 ps at SS_aged (met at TT and FF), hold met (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | `signoff run`, slice run 022 (commit af39e22), top run 018 (commit a0d2708) |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.99% on VDD, 1.07% on VSS (open); top 4.11% on VDD, 4.38% on VSS at the slices, from the bump model (open; 2.45% and 3.39% in a trial of the denser upper grid that run 022 builds, run 021) | `signoff run`, slice run 022, top run 018 |
 | SLVT share of cells | at most 32% | 0.9% slice, 3.3% top, 1.8% in all | `make check-slvt` on the routed run 017 slice and run 018 top |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 405 shapes, 185 of them wires with about 143 of 4,532 um of trunk wire below M5 (open); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 017, top run 018 |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 351 shapes, 164 of them wires with about 140 of 4,340 um of trunk wire below M5 (open); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 022, top run 018 |
 
 ## Layout
 
@@ -116,7 +117,8 @@ with the outline fixed at 432.43 x 220.32 um. Closed so far:
 - scan in both levels (8 slice chains, 9 top chains, flushed by `make scan-sim`), with each chain
   ordered clock gate by clock gate, which halves the hold cells (runs 014 and 016);
 - the slice placed, scanned, clocked, routed and repaired on its routed wires with no router violation left,
-  its LVS, design-rule, routing, equivalence, clock and gate-level checks passing (run 017);
+  its LVS, design-rule, routing, equivalence, clock and gate-level checks passing (run 017, and again
+  after the rebuild from synthesis, run 022);
 - the top routed to GDS with the slice's layout streamed in, its tags in the macro row, which cut its global
   route's overflow from 10,647 to 1,213 units and its router's violations from 152,649 to 67,624 (runs 015
   and 018).
@@ -126,13 +128,13 @@ Open, each listed in `signoff/pending` with its figure:
 - The design is larger than planned: 211,195 instances in the flat netlist of the routed design against about
   122,000 cells; sign-off counts 123,313 logic cells over both levels, the rest are repair, hold and clock
   buffers (runs 017 and 018).
-- Neither clock tree meets its budget: the slice's skew is 113 ps against 50 ps, and the top's own registers
+- Neither clock tree meets its budget: the slice's skew is 114 ps against 50 ps (run 022), and the top's own registers
   arrive over 298 ps after its tree and 597 ps on its routed wires; flat, the core clock's insertion is
   1,017 ps against 600 ps and its skew 503 ps against 100 ps (runs 014, 016 and 018). Trunk wires run below
   their layers in both levels.
-- The slice misses setup by 1.1 ps and output setup by 3.1 ps on `req_ptr[25]` (a flop that its tree clocks
-  early), the transition limit on 203 pins at the repair's delay cells, and IR drop (0.99% against 0.8%)
-  (run 017).
+- The rebuilt slice misses setup by 16.8 ps on 21 endpoints (input port `phase[0]` into the request
+  pointers) and output setup by 9.3 ps on `req_slot[3]`, the transition limit on 153 pins at the repair's
+  delay cells, and IR drop (0.99% and 1.07% against 0.8%) (run 022; run 017 missed by 1.1 ps and 3.1 ps).
 - The top (run 018) is routed to a dirty GDS: its global route leaves 1,213 units of overflow and its detailed
   router 67,624 violations, all but 47 of its markers south of the slice row; LVS finds 2,415 shorts and the
   design-rule deck 6,423 markers.
@@ -144,20 +146,35 @@ Open, each listed in `signoff/pending` with its figure:
   repeater that it inserted reran the incremental router over the congested band (run 019). Equivalence
   fails on the first slice's eight scan inputs, which the scan stage feeds from the top's chain segments,
   and the comparison with the RTL fails where synthesis widened memories and merged equal registers.
-- Fixes for the last three stand on branch `rebuild` (commit 83875b7) and are not yet built to GDS: synthesis
-  without memory widening and without merged flops, and the top's scan segment after slice 3. Sign-off's
-  rtl passes on the synthesized top and its equiv on a scanned copy of run 016's top, and the scan shift
-  simulation passes on it (run 020). Both levels must be rebuilt from synthesis for them.
+- Fixes for the last two are built: synthesis without memory widening and without merged flops, and the
+  top's scan segment after slice 3 (branch `rebuild`, merged in commit b8b666a). Both levels were rebuilt
+  from synthesis with them (run 022); on the rebuilt top's scanned database sign-off's rtl and equiv pass
+  (`--only`, with a copy of the configuration that names that database), but the rebuilt top is not yet
+  routed to GDS, so the top's sign-off still fails them on run 018.
+- The rebuilt top (run 022) also has a denser upper grid (M7 at 5.4 um, M8 and M9 at 12.5 um, which
+  brought the IR drop to 2.45% and 3.39% in a trial on run 018's layout, run 021) and its cells padded by
+  one site in placement against the router's violations in the dense macro channels. Run 022 routed the rebuilt top to GDS: global route overflow 1,042 (run 018: 1,213), the router's
+  violations 49,918 after two passes (run 018: 67,624), extracted setup -334.7 ps and hold -224.1 ps in
+  the final stage; its `signoff run` has not been run yet.
+- The slice's IR drop sits at the state regfile's own pins: denser M5 straps halve the drop everywhere else
+  but leave the regfile's 6.92 mV (run 021). A tree without leaf clustering at the top (against the fill
+  buffer's stretched gated leaves) and a resistance-aware global route were tried and not kept (run 021).
+- `check_placement` writes its report only when it finds a violation, and every stage but the final
+  one tests that file without removing an earlier run's first, so a stale report can stop a stage that
+  has no violation; fixed in `flow/final.tcl` only (commit 3677798), the others wait for the next rebuild.
+- The legalization proc `legalize` is written out twice (`flow/cts.tcl`, `flow/route.tcl`), and
+  `flow/scan.tcl` walks back from a scan output in two similar loops; both belong in shared procedures at
+  the next rebuild of both levels, since editing a shared script restamps every stage that reads it.
 
-The sign-off runs: the slice's layout of run 017, rebuilt from commit 2b3c177 and signed off again in run
-019, gives SIGNOFF OPEN with 24 checks passed (among them lvs, drc, routing, equiv, rtl, clocks, gatesim and
-mutants) and ir, slack and electrical open, with run 017's figures. The top's run (run 018, 2 h 35 min at four jobs) gives SIGNOFF FAIL with 19 checks passed (among
-them structure, crossings, bench, gatesim, coverage, mutants, grid, power, sdc, constrained and
-exceptions); it fails routing (61,391 rule violations), drc (6,423 markers in 15 rules on 203 of 1,012
-windows), lvs (2,415 shorts), ir, equiv (the eight scan inputs), rtl (registers that synthesis merged have
-no partner in the RTL), clocks (port-register spread and the fill buffer's leaf transitions) and levels
-(the slice's run then said FAIL; `--only levels` reads OPEN after run 019), and leaves slack and
-electrical open.
+The sign-off runs: the slice's rebuilt layout (run 022, commit af39e22) gives SIGNOFF OPEN with 24 checks
+passed (among them lvs, drc, routing, equiv, rtl, clocks, gatesim and mutants) and ir, slack and
+electrical open. The top's run (run 018, 2 h 35 min at four jobs, on run 017's slice) gives SIGNOFF FAIL
+with 19 checks passed (among them structure, crossings, bench, gatesim, coverage, mutants, grid, power,
+sdc, constrained and exceptions); it fails routing (61,391 rule violations), drc (6,423 markers in 15
+rules on 203 of 1,012 windows), lvs (2,415 shorts), ir, equiv (the eight scan inputs), rtl (registers
+that synthesis merged have no partner in the RTL), clocks (port-register spread and the fill buffer's
+leaf transitions) and levels (the slice's run then said FAIL; `--only levels` reads OPEN after run 019),
+and leaves slack and electrical open.
 
 Where `signoff` itself could not serve the design, a pending row would start with 'tool:'; there is none.
 
