@@ -216,8 +216,25 @@ proc clock_gate_of {inst} {
   return ""
 }
 
+# A relay register belongs to the slice whose pin its input or output wires.
+proc slice_of {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq "trs_slice"} {
+        return [[$other getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
 set group_parts {}
 set group_area [dict create]
+set grouped [dict create]
 foreach {name patterns area_name split} $placement_groups {
   if {[llength $patterns] == 0} {
     puts "Groups: $name has no instance patterns yet, so it is not placed by region"
@@ -225,10 +242,21 @@ foreach {name patterns area_name split} $placement_groups {
   }
   set parts [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $grouped [$inst getName]]} {
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        set key [expr {$split eq "gated" ? [clock_gate_of $inst] : "all"}]
+        switch $split {
+          gated   { set key [clock_gate_of $inst] }
+          slice   { set key [slice_of $inst] }
+          default { set key all }
+        }
+        if {$key eq "" && $split eq "slice"} {
+          flow_fail "group $name: [$inst getName] wires no slice pin"
+        }
         dict lappend parts $key $inst
+        dict set grouped [$inst getName] 1
         break
       }
     }
@@ -534,11 +562,20 @@ if {[dict exists $group_area "band centre"]} {
   dict set row_box "band centre" [list $centre_x0 $centre_y0 [expr {$core_x0 + $core_x1 - $centre_x0}] $band_top]
 }
 
-# The band top is a strip of whole rows under the slices across the core, so
-# that each relay register can stand under its own slice's pins.
+# The band top is a strip of whole rows under the slices, split by slice, so
+# that each relay register stands under its own slice's pins.
+set slice_x [dict create]
+foreach inst $slices {
+  lassign [$inst getLocation] origin_x origin_y
+  dict set slice_x [$inst getName] [list [microns $origin_x] [expr {[microns $origin_x] + $slice_width}]]
+}
 if {[dict exists $group_area "band top"]} {
-  set top_height [expr {ceil([dict get $group_area "band top"] / $strip_density / $core_width / $row_height) * $row_height}]
+  set top_height [expr {ceil([dict get $group_area "band top"] / $relay_density / $row_width / $row_height) * $row_height}]
   dict set row_box "band top" [list $core_x0 [expr {$band_top - $top_height}] $core_x1 $band_top]
+}
+if {[dict exists $group_area "band centre"] && [dict exists $row_box "band top"]} {
+  lassign [dict get $row_box "band centre"] x0 y0 x1 y1
+  dict set row_box "band centre" [list $x0 $y0 $x1 [lindex [dict get $row_box "band top"] 1]]
 }
 
 set block [ord::get_db_block]
@@ -546,6 +583,22 @@ set filled [dict create]
 foreach part $group_parts {
   lassign $part name key area_name area members
   lassign [dict get $row_box $area_name] x0 y0 x1 y1
+  if {[dict exists $slice_x $key]} {
+    lassign [dict get $slice_x $key] x0 x1
+    set x0 [snap $x0 $core_x0 $site_width]
+    set x1 [expr {$core_x0 + floor(($x1 - $core_x0) / $site_width + 1e-6) * $site_width}]
+    set region_name [string map {" " _} $name]_$key
+    set region [odb::dbRegion_create $block $region_name]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $region_name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    puts [format "Groups: %s %d instances at %.2f %.2f %.2f %.2f um, %.0f%% of its rows" \
+      $region_name [llength $members] $x0 $y0 $x1 $y1 [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+    continue
+  }
   set rows [expr {round(($y1 - $y0) / $row_height)}]
   set before [expr {[dict exists $filled $area_name] ? [dict get $filled $area_name] : 0.0}]
   dict set filled $area_name [expr {$before + $area}]

@@ -60,10 +60,11 @@ set track_use_limit      0.70
 # Placement groups
 # ------------------------------------------------------------------------------
 
-# Request and line relay registers of the slices stand in a strip under the
-# slices, each beside its slice's pins. In one box at the band's centre
-# (run 027) their wires to four slices and both macro halves overflowed the
-# band's middle.
+# Request and line relay registers stand in rows under their own slice. In
+# one box at the band's centre (run 027) their wires to four slices and both
+# macro halves overflowed the band's middle, and in one strip across the
+# core (run 027, second placement) about 200 of their wires still crossed
+# each cut of the band.
 # Synthesis names the line relay after the slice ports it drives and the
 # request relay after the first arbiter that reads it.
 set slice_pipeline_patterns {lret_* u_cache.gen_bank*.u_arb.req_*}
@@ -74,11 +75,15 @@ set slice_pipeline_patterns {lret_* u_cache.gen_bank*.u_arb.req_*}
 set placement_groups [list \
   "fill low"        {u_cache.u_fill.entry_low*}   "strip west"   gated \
   "fill high"       {u_cache.u_fill.entry_high*}  "strip east"   gated \
-  "slice pipeline"  $slice_pipeline_patterns      "band top"     whole]
+  "slice pipeline"  $slice_pipeline_patterns      "band top"     slice]
 
 # Groups in the strip fill it to this density, which leaves room for the fill
 # data registers, the install multiplexers and the port buffers.
 set strip_density        0.45
+
+# The relay rows under the slices also take the slices' south pins and the
+# line wires that climb to them, so their flops fill a third of the rows.
+set relay_density        0.33
 
 # ------------------------------------------------------------------------------
 # Pins
