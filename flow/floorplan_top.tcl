@@ -216,16 +216,30 @@ proc clock_gate_of {inst} {
   return ""
 }
 
-# A relay register belongs to the slice whose pin its input or output wires.
-proc slice_of {inst} {
+# A relay register belongs to the slice whose pin it wires, directly or
+# through a few gates (the answer relay is decoded on its way).
+proc slice_of {inst {depth 3}} {
+  set next {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
     foreach other [$net getITerms] {
-      if {[[[$other getInst] getMaster] getName] eq "trs_slice"} {
+      set master [[$other getInst] getMaster]
+      if {[$master getName] eq "trs_slice"} {
         return [[$other getInst] getName]
+      }
+      if {[$iterm isOutputSignal] && [$other isInputSignal] && ![$master isBlock] && ![$master isSequential]} {
+        lappend next [$other getInst]
+      }
+    }
+  }
+  if {$depth > 0} {
+    foreach gate $next {
+      set slice [slice_of $gate [expr {$depth - 1}]]
+      if {$slice ne ""} {
+        return $slice
       }
     }
   }
