@@ -222,7 +222,7 @@ proc slice_of {inst {depth 3}} {
   set next {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isClocked]} {
       continue
     }
     foreach other [$net getITerms] {
