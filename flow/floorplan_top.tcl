@@ -217,7 +217,8 @@ proc clock_gate_of {inst} {
 }
 
 # A relay register belongs to the slice whose pin it wires, directly or
-# through a few gates (the answer relay is decoded on its way).
+# through a few gates (the answer relay is decoded on its way, and a reset
+# gate stands before the valid relay).
 proc slice_of {inst {depth 3}} {
   set next {}
   foreach iterm [$inst getITerms] {
@@ -230,7 +231,10 @@ proc slice_of {inst {depth 3}} {
       if {[$master getName] eq "trs_slice"} {
         return [[$other getInst] getName]
       }
-      if {[$iterm isOutputSignal] && [$other isInputSignal] && ![$master isBlock] && ![$master isSequential]} {
+      if {[$master isBlock] || [$master isSequential] || [$other getInst] eq $inst} {
+        continue
+      }
+      if {([$iterm isOutputSignal] && [$other isInputSignal]) || ([$iterm isInputSignal] && [$other isOutputSignal])} {
         lappend next [$other getInst]
       }
     }
