@@ -178,3 +178,13 @@ set scan_segment_after_blocks 1
 # Clock tree
 # ------------------------------------------------------------------------------
 set balance_tolerance_ps 10.0
+
+# Clock gates are cloned by location as in the slice, so that no gated leaf
+# spans more than a leaf cluster. The fill buffer's gates drove 256 registers
+# each along a 180 um stripe, with 507 ps transitions on the leaves (run 018).
+set clock_gate_master    ICGx5_ASAP7_75t_L
+set clock_gate_part_size 16
+set clock_gate_part_um   20
+set clock_gate_leaf_size 8
+set clock_tree_buffer    BUFx24_ASAP7_75t_L
+set clock_leaf_buffer    BUFx12_ASAP7_75t_L
