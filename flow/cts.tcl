@@ -126,6 +126,17 @@ if {[info exists clock_gate_master]} {
       }
       $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
       $copy setPlacementStatus PLACED
+
+      # A gate placed among registers of a placement region joins their
+      # group, since the legalizer keeps every other cell out of the region's
+      # rows (run 028: 24 cells of the fill buffer's strip found no site).
+      set group [[[lindex $part 0] getInst] getGroup]
+      if {$group ne "NULL" && [$copy getGroup] ne $group} {
+        if {[$copy getGroup] ne "NULL"} {
+          [$copy getGroup] removeInst $copy
+        }
+        $group addInst $copy
+      }
       lappend gate_nets [$part_net getName]
       incr index
     }
