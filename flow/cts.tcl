@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/procs.tcl
+source flow/regions.tcl
 
 source flow/$level.cfg.tcl
 set_thread_count $::env(THREADS)
@@ -126,17 +127,6 @@ if {[info exists clock_gate_master]} {
       }
       $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
       $copy setPlacementStatus PLACED
-
-      # A gate placed among registers of a placement region joins their
-      # group, since the legalizer keeps every other cell out of the region's
-      # rows (run 028: 24 cells of the fill buffer's strip found no site).
-      set group [[[lindex $part 0] getInst] getGroup]
-      if {$group ne "NULL" && [$copy getGroup] ne $group} {
-        if {[$copy getGroup] ne "NULL"} {
-          [$copy getGroup] removeInst $copy
-        }
-        $group addInst $copy
-      }
       lappend gate_nets [$part_net getName]
       incr index
     }
@@ -176,6 +166,7 @@ if {[llength $gate_nets] > 0} {
 clock_tree_synthesis {*}$cts_arguments -balance_levels -apply_ndr none
 
 repair_clock_nets
+join_regions
 legalize
 estimate_parasitics -placement
 
@@ -353,6 +344,7 @@ if {[llength $gate_nets] > 0} {
   }
 }
 
+join_regions
 legalize
 estimate_parasitics -placement
 
@@ -420,6 +412,7 @@ set reach {60 60}
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+join_regions
 legalize -max_displacement $reach
 estimate_parasitics -placement
 
@@ -439,10 +432,12 @@ set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 set hold_buffers [expr {[llength [$block getInsts]] - $instances_before_hold}]
 
+join_regions
 legalize -max_displacement $reach
 optimize_mirroring
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffering
+join_regions
 legalize -max_displacement $reach
 
 check_legal_placement $build_dir/5_1_cts.check_placement.rpt

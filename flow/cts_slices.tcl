@@ -26,9 +26,11 @@ foreach {iterm net_name} $slice_clock_pins {
   add_clock_buffer clkbuf_slice_$slice_index $clock_root_buffer $root_net [list $iterm] $pin_x $pin_y
   incr slice_index
 }
+join_regions
 legalize
 estimate_parasitics -placement
 repair_clock_nets
+join_regions
 legalize
 estimate_parasitics -placement
 
@@ -90,6 +92,7 @@ for {set round 0} {$round < 24} {incr round} {
   }
   incr delay_index
 }
+join_regions
 legalize
 estimate_parasitics -placement
 puts "Clock tree: $delay_index delay buffers balance the slices"

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/procs.tcl
+source flow/regions.tcl
 
 source flow/$level.cfg.tcl
 set_thread_count $::env(THREADS)
@@ -41,6 +42,7 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB
 unset_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 set_dont_use $delay_cells
+join_regions
 legalize -max_displacement {60 60}
 check_legal_placement $build_dir/5_2_route.check_placement.rpt
 global_connect
@@ -171,6 +173,7 @@ if {$repair_routed} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
   set_dont_use $delay_cells
   repair_design -slew_margin 10 -cap_margin 10
+  join_regions
   legalize -max_displacement {60 60}
   # The repaired design is routed again without the trunk rule. With it, the
   # router kept dropping the rule net by net and restarting (run 009), so the

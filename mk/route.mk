@@ -61,13 +61,13 @@ export CTS_INPUT TRUNK_LAYERS PYTHON
 
 cts: $(CTS_NEEDS)
 	$(call stamped,clock tree $(LEVEL),$(PNR_DIR)/5_1_cts.stamp,\
-	    $(PNR_INPUTS) flow/cts.tcl $(PNR_DIR)/$(CTS_INPUT).stamp constraints/$(LEVEL).func.sdc $(CTS_INPUTS_$(LEVEL)),$(strip $(LEVEL) $(FLOW_THREADS) $(CTS_INPUT) $(TRUNK_LAYERS) $(CTS_ENV_$(LEVEL))),\
+	    $(PNR_INPUTS) flow/cts.tcl flow/regions.tcl $(PNR_DIR)/$(CTS_INPUT).stamp constraints/$(LEVEL).func.sdc $(CTS_INPUTS_$(LEVEL)),$(strip $(LEVEL) $(FLOW_THREADS) $(CTS_INPUT) $(TRUNK_LAYERS) $(CTS_ENV_$(LEVEL))),\
 	    $(CTS_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) $(call run_openroad,flow/cts.tcl,$(PNR_DIR)/5_1_cts.log))
 	@sed -n '/^After repair/,/^tns min/p' $(PNR_DIR)/5_1_cts.rpt
 
 route: cts
 	$(call stamped,routing $(LEVEL),$(PNR_DIR)/5_2_route.stamp,\
-	    $(PNR_INPUTS) flow/route.tcl $(PNR_DIR)/5_1_cts.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(ROUTE_ENV_$(LEVEL))),\
+	    $(PNR_INPUTS) flow/route.tcl flow/regions.tcl $(PNR_DIR)/5_1_cts.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(ROUTE_ENV_$(LEVEL))),\
 	    $(ROUTE_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) $(call run_openroad,flow/route.tcl,$(PNR_DIR)/5_2_route.log))
 	@sed -n '/^Detailed route/,/^tns max/p' $(PNR_DIR)/5_2_route.rpt
 
