@@ -162,9 +162,15 @@ foreach inst [instances_of DFFHQNx*] {
   }
   lassign [$inst getLocation] x y
   set orient [$inst getOrient]
+  set group [$inst getGroup]
 
+  # The twin keeps the flop's placement group. Without it the fill buffer's
+  # registers left their rows at the next legalization (run 028).
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $twin $name]
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   $flop setOrient $orient
   $flop setLocation $x $y
   $flop setPlacementStatus PLACED
