@@ -18,7 +18,16 @@ load_design $trial_db
 read_constraints $sdc_func $trial_dir/route_trial.sdc.log
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
-set_layer_adjustments $signal_layers
+# Placement's track reserves unless others are given (TRIAL_RESERVES, layer
+# and share pairs), such as the route stage's.
+set reserves [env_or TRIAL_RESERVES ""]
+if {$reserves eq ""} {
+  set_layer_adjustments $signal_layers
+} else {
+  foreach {name adjustment} $reserves {
+    set_global_routing_layer_adjustment $name $adjustment
+  }
+}
 
 # The trial keeps going with overflow, since the overflow is what it measures.
 global_route -congestion_iterations $iterations \

@@ -142,11 +142,12 @@ cts-top route-top final-top check-clock-layers-top:
 # Global route of any placed database with overflow allowed, to judge a
 # floorplan before the clock tree. Nothing is stamped or written back.
 TRIAL_DB ?= $(PNR_DIR)/4_2_place.odb
+TRIAL_RESERVES ?=
 
 route-trial:
 	@test -f $(TRIAL_DB) || { echo "route-trial: no $(TRIAL_DB)"; exit 1; }
 	@mkdir -p $(PNR_DIR)/route_trial
-	TRIAL_DB=$(TRIAL_DB) $(call run_openroad,flow/route_trial.tcl,$(PNR_DIR)/route_trial/route_trial.log)
+	TRIAL_DB=$(TRIAL_DB) TRIAL_RESERVES="$(TRIAL_RESERVES)" $(call run_openroad,flow/route_trial.tcl,$(PNR_DIR)/route_trial/route_trial.log)
 	@sed -n '/Final congestion report/,/Total/p' $(PNR_DIR)/route_trial/route_trial.log
 
 # ============================================================================
