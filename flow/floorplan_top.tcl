@@ -637,6 +637,104 @@ foreach part $group_parts {
 }
 
 # ------------------------------------------------------------------------------
+# Crossbar rows
+# ------------------------------------------------------------------------------
+
+# Each half of the line crossbar is split by bit into as many parts as the
+# half has data macros, side by side in a stripe of rows above the macros, so
+# that its muxes spread over the half. Left to the placer, they piled up
+# between the two pair channels of each half, and about 1,000 of their input
+# and output wires crossed each cut there (run 028). The cone of each output
+# bit is taken back to the banks' line outputs and the select registers;
+# drivers shared by many bits (select buffers) stay free.
+proc crossbar_cone {net depth} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 5} {
+      continue
+    }
+    lappend cells $inst
+    if {$depth == 0} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      set source [$input getNet]
+      if {![$input isInputSignal] || $source eq "NULL" || [$source getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[string match $::bank_line_pattern [$source getName]]} {
+        continue
+      }
+      lappend cells {*}[crossbar_cone $source [expr {$depth - 1}]]
+    }
+  }
+  return $cells
+}
+
+set crossbar_nets {}
+foreach net [$block getNets] {
+  if {[regexp $crossbar_line_pattern [$net getName] -> index]} {
+    lappend crossbar_nets [list $index $net]
+  }
+}
+if {[llength $crossbar_nets] == 0} {
+  flow_fail "no crossbar line nets match $crossbar_line_pattern"
+}
+set line_bits [expr {[llength $crossbar_nets] / [llength $slices]}]
+set half_bits [expr {$line_bits / 2}]
+set crossbar_parts [dict create]
+set crossbar_area [dict create low 0.0 high 0.0]
+foreach pair [lsort -integer -index 0 $crossbar_nets] {
+  lassign $pair index net
+  set bit  [expr {$index % $line_bits}]
+  set half [expr {$bit < $half_bits ? "low" : "high"}]
+  set part [expr {($bit % $half_bits) * $banks / $half_bits}]
+  foreach inst [crossbar_cone $net 4] {
+    if {[$inst getGroup] ne "NULL" || [dict exists $crossbar_parts member [$inst getName]]} {
+      continue
+    }
+    dict set crossbar_parts member [$inst getName] 1
+    dict lappend crossbar_parts "$half $part" $inst
+    dict set crossbar_area $half [expr {[dict get $crossbar_area $half] + [area_of [$inst getMaster]]}]
+  }
+}
+
+set crossbar_y0 [expr {$macro_y + $data_height + $macro_halo}]
+foreach half {low high} x0 [list $core_x0 $strip_x0] x1 [list $strip_x1 $core_x1] {
+  set width [expr {$x1 - $x0}]
+  set height [expr {ceil([dict get $crossbar_area $half] / $crossbar_density / $width / $row_height) * $row_height}]
+  for {set part 0} {$part < $banks} {incr part} {
+    if {![dict exists $crossbar_parts "$half $part"]} {
+      flow_fail "crossbar part $half $part has no cells"
+    }
+    set members [dict get $crossbar_parts "$half $part"]
+    set part_x0 [snap [expr {$x0 + $part * $width / $banks}] $core_x0 $site_width]
+    set part_x1 [snap [expr {$x0 + ($part + 1) * $width / $banks}] $core_x0 $site_width]
+    set region_name crossbar_${half}_$part
+    set region [odb::dbRegion_create $block $region_name]
+    odb::dbBox_create $region [expr {round($part_x0 * $dbu)}] [expr {round($crossbar_y0 * $dbu)}] \
+      [expr {round($part_x1 * $dbu)}] [expr {round(($crossbar_y0 + $height) * $dbu)}]
+    set group [odb::dbGroup_create $region $region_name]
+    set area 0.0
+    foreach inst $members {
+      $group addInst $inst
+      set area [expr {$area + [area_of [$inst getMaster]]}]
+    }
+    puts [format "Groups: %s %d instances at %.2f %.2f %.2f %.2f um, %.0f%% of its rows" \
+      $region_name [llength $members] $part_x0 $crossbar_y0 $part_x1 [expr {$crossbar_y0 + $height}] \
+      [expr {100.0 * $area / (($part_x1 - $part_x0) * $height)}]]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 

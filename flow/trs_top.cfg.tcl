@@ -77,6 +77,12 @@ set placement_groups [list \
   "fill high"       {u_cache.u_fill.entry_high*}  "strip east"   gated \
   "slice pipeline"  $slice_pipeline_patterns      "band top"     slice]
 
+# The line crossbar's output nets, and the banks' line outputs at which its
+# cones end. Its parts fill their rows to half.
+set crossbar_line_pattern {^u_cache\.crossbar_line\\?\[([0-9]+)\\?\]$}
+set bank_line_pattern     {u_cache.gen_bank*.u_bank.line_*}
+set crossbar_density      0.50
+
 # Groups in the strip fill it to this density, which leaves room for the fill
 # data registers, the install multiplexers and the port buffers.
 set strip_density        0.45
