@@ -387,13 +387,21 @@ set segments $assigned
 set band_height [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
 
 # Points given as {id x y} in the stripe's order: bands alternating in
-# direction, from the side of the start pin towards the end pin.
+# direction, the first from the start pin's side and the last towards the end
+# pin's, so that the count of bands is odd when the pins stand on opposite
+# sides and even when on the same side. The top's own segment starts at slice
+# 3 and ends at the east edge, and with the first band always run from the
+# west it began with 400 um of wire to the ray distribution (run 028).
 proc serpentine_order {placed start_xy end_xy band_height} {
   set placed [lsort -integer -index 2 $placed]
   set y_low [lindex $placed 0 2]
   set y_high [lindex $placed end 2]
+  set xs [lmap entry $placed {lindex $entry 1}]
+  set x_middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set start_east [expr {[lindex $start_xy 0] > $x_middle}]
+  set end_east [expr {[lindex $end_xy 0] > $x_middle}]
   set bands [expr {max(1, round(double($y_high - $y_low) / $band_height))}]
-  if {$bands % 2 == 0} {
+  if {($bands % 2 == 0) != ($start_east == $end_east)} {
     incr bands
   }
   set height [expr {double($y_high - $y_low + 1) / $bands}]
@@ -406,11 +414,10 @@ proc serpentine_order {placed start_xy end_xy band_height} {
   }
 
   set from_top [expr {[lindex $start_xy 1] > ($y_low + $y_high) / 2}]
-  set eastward [expr {[lindex $end_xy 0] >= [lindex $start_xy 0]}]
   set order {}
   for {set step 0} {$step < $bands} {incr step} {
     set band [expr {$from_top ? $bands - 1 - $step : $step}]
-    set direction [expr {($step % 2 == 0) == $eastward ? "-increasing" : "-decreasing"}]
+    set direction [expr {($step % 2 == 0) != $start_east ? "-increasing" : "-decreasing"}]
     foreach entry [lsort -integer $direction -index 1 $rows($band)] {
       lappend order [lindex $entry 0]
     }
