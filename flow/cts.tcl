@@ -314,8 +314,11 @@ foreach clock [all_clocks] {
 # root buffer of its own, behind the buffer at the pin and the register
 # tree's head. Where the gates drive their registers directly, each root
 # buffer is taken out and its loads joined to its input net, which takes one
-# stage off every branch and keeps the two trees at the same depth.
-if {[llength $gate_nets] > 0} {
+# stage off every branch and keeps the two trees at the same depth. A level
+# with partitions keeps its root buffers: at the top the joined loads left
+# the port buffer's net so slow that the slice pins were clocked 631 ps after
+# the root (run 028).
+if {[llength $gate_nets] > 0 && [llength $slice_clock_pins] == 0} {
   foreach root [$block getInsts] {
     if {![string match clkbuf_0_* [$root getName]] || ![is_repeater $root]} {
       continue
