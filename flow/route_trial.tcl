@@ -37,6 +37,8 @@ global_route -congestion_iterations $iterations \
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -digits 1
 
 # Congestion map for the picture: each marker's box and its use in percent of
 # its capacity (999 where the capacity is zero)
