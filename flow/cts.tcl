@@ -317,7 +317,7 @@ foreach clock [all_clocks] {
 # stage off every branch and keeps the two trees at the same depth. A level
 # with partitions keeps its root buffers: at the top the joined loads left
 # the port buffer's net so slow that the slice pins were clocked 631 ps after
-# the root (run 028).
+# the root (run 029).
 if {[llength $gate_nets] > 0 && [llength $slice_clock_pins] == 0} {
   foreach root [$block getInsts] {
     if {![string match clkbuf_0_* [$root getName]] || ![is_repeater $root]} {

@@ -643,10 +643,11 @@ foreach part $group_parts {
 # Each half of the line crossbar is split by bit into as many parts as the
 # half has data macros, side by side in a stripe of rows above the macros, so
 # that its muxes spread over the half. Left to the placer, they piled up
-# between the two pair channels of each half, and about 1,000 of their input
-# and output wires crossed each cut there (run 028). The cone of each output
-# bit is taken back to the banks' line outputs and the select registers;
-# drivers shared by many bits (select buffers) stay free.
+# above the inner macros of each half, where 516 to 525 of the banks' line
+# outputs crossed each cut of the band (run 027) and the route trial's
+# overflow gathered (run 029). The cone of each output bit is taken back to
+# the banks' line outputs and the select registers; drivers shared by many
+# bits (select buffers) stay free.
 proc crossbar_cone {net depth} {
   set cells {}
   foreach iterm [$net getITerms] {

@@ -6,7 +6,7 @@
 # Clock buffers, gate clones and repair buffers that a stage puts among a
 # region's registers therefore join that region's group before legalization;
 # left out, they pushed 20 to 24 fill buffer registers out of their rows
-# (run 028, DPL-0036).
+# (run 029, DPL-0036).
 proc join_regions {} {
   set block [ord::get_db_block]
   set boxes {}

@@ -165,7 +165,7 @@ foreach inst [instances_of DFFHQNx*] {
   set group [$inst getGroup]
 
   # The twin keeps the flop's placement group. Without it the fill buffer's
-  # registers left their rows at the next legalization (run 028).
+  # registers left their rows at the next legalization (run 029).
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $twin $name]
   if {$group ne "NULL"} {
@@ -391,7 +391,7 @@ set band_height [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
 # pin's, so that the count of bands is odd when the pins stand on opposite
 # sides and even when on the same side. The top's own segment starts at slice
 # 3 and ends at the east edge, and with the first band always run from the
-# west it began with 400 um of wire to the ray distribution (run 028).
+# west it began with 400 um of wire to the ray distribution (run 029).
 proc serpentine_order {placed start_xy end_xy band_height} {
   set placed [lsort -integer -index 2 $placed]
   set y_low [lindex $placed 0 2]
