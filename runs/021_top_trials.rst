@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Run 021: trials on run 018's top and run 017's slice before the rebuild
-=====================================================================
+=======================================================================
 
 Four trials on copies of earlier databases, each run by hand in a folder of its own with the stage
 scripts of the working tree at commit bec746c (the tree and route trials) or with sign-off's own IR

@@ -80,7 +80,7 @@ Gated registers           5,244  278.8 to 353.4      5,244  209.8 to 246.9
 Ungated registers         1,462  312.5 to 331.1      1,462  221.6 to 247.1
 Scan lockup latches       8      322.5 to 322.7      8      241.6 to 241.8
 SRAM clock pins           7      325.3 to 349.2      7      241.9 to 250.9
-Stages on the latest path        10                         5
+Stages on latest path     10                         5
 ========================  =====  ==================  =====  ==================
 
 The tree stage's report is compared below.

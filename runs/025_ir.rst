@@ -1,6 +1,6 @@
-=====================================================================
+========================================================================
 Run 025: causes of the static IR drop at both levels, and the bump model
-=====================================================================
+========================================================================
 
 The slice's drop was traced with sign-off's own IR outputs (``ir/NET.voltage.csv``, ``NET.current.csv``
 and the ``ir/NET.tcl`` scripts of ``signoff run --only power,ir``) on the rebuilt slice, and the fix

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run 026: relay registers, function sign-off and mutants
-=====================================================
+=======================================================
 
 The request and the line return each gained one relay register in the top, and the slice now takes
 ``req_grant`` and ``phase`` into flops at its pins (specification, sections 5 and 6.1). The change

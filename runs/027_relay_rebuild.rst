@@ -119,7 +119,7 @@ Placement: setup WNS / TNS (ideal clocks)      -272.4 / -21,406 ps   -162.8 / -2
 Worst register-to-register path                -141.7 ps (bank 1)    +90.3 ps (met)
 Placed cell area (band and strip)              10,202 um2            9,160 um2
 Route trial, 10 iterations: overflow           142,674               63,959
-Route trial: setup WNS / TNS on its parasitics -622.6 / -368,925     -594.9 / -57,332 ps
+Route trial: setup WNS / TNS (its parasitics)  -622.6 / -368,925     -594.9 / -57,332 ps
 =============================================  ====================  ====================
 
 After this placement every register-to-register path meets setup. The endpoints that miss are the

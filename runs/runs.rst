@@ -18,7 +18,6 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 007    trs_top    cc3876f  RTL function
 008    trs_slice  8fd936a  clock tree    +1.1    0         +9.1                       5,144
 009    trs_slice  70cb327  global route  -178.9  -1,317.5  -10.5  0
-=======
 010    trs_top    8fd936a  clock tree    -6.1    -36.6     -8.2                       95,273 die
 011    trs_slice  7a35c7a  sign-off      -232.9  -2,517    -7.7              14,139   7,499
 012    trs_slice  e4eef86  sign-off      -234.2  -2,538    -7.9   0          7,369    5,109
@@ -47,6 +46,11 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 027    trs_top    4649dd4  global route  -622.6  -368,925         142,674             88,795 die
 027    trs_top    48d9101  placement     -162.8  -2,659                               88,795 die
 027    trs_top    48d9101  global route  -594.9  -57,332          63,959              88,795 die
+029    trs_top    f2c22ba  placement     -198.5  -3,565                               88,795 die
+029    trs_top    f2c22ba  global route  -547.7  -19,134          57,698              88,795 die
+029    trs_top    9914ef5  placement     -174.7  -2,931                               88,795 die
+029    trs_top    9914ef5  global route  -455.3  -88,686          38,366              88,795 die
+029    trs_top    82715cb  clock tree    -167.1  -844.2    -4.9                       88,795 die
 =====  =========  =======  ============  ======  ========  =====  =========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -95,6 +99,12 @@ Run 026 is the function sign-off of the relay registers (testbench, coverage and
 figures). Run 027 rebuilt both levels with them on the frozen outline; its slice row is the sign-off of
 the routed slice (area: sign-off's cell area), its top rows the placement and a ten-iteration route
 trial of each of two floorplans.
+
+Run 029 placed the top with the relay registers in rows under their own slice (commit f2c22ba) and
+then with the line crossbar in rows above the data macros as well (commit 9914ef5); each has its
+placement and a ten-iteration route trial with placement's reserves (with the route stage's reserves:
+2,489 and 465). Its tree row is the crossbar-row floorplan's tree stage after repair, on placement's
+estimate. No detailed route was run.
 
 Run 024 gave the slice its new shape (98.93 x 114.75 um; its row: the tree's repair on placement's
 estimate) and the top its frozen outline of 88,795 um2 with the fill buffer in a strip under the data

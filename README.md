@@ -17,9 +17,9 @@ reviewed from the changed text alone, modelled and then written in RTL, and ever
 on it (hit latency 10 cycles against 11). The outline was fixed at 419.47 x 211.68 um, 52% of the frozen
 contents (run 024). On that basis the slice was rebuilt to GDS and signed off with everything passing
 except setup (-9.5 ps), transition (369 pins) and IR drop on VSS (1.04%) (run 027). The top was placed
-on the new outline with every register-to-register path met, but its route trial still overflows by
-63,959 units, so it was not routed again;
-its last routed layout and sign-off figures are run 018's. Section "Status" lists what is open.
+on the new outline with its relay registers under their own slices and its line crossbar in rows above
+the data macros, and its clock tree was built (run 029), but its route trial still overflows by 465
+units, so it was not routed again; its last routed layout and sign-off figures are run 018's. Section "Status" lists what is open.
 
 ## Targets and results
 
@@ -37,10 +37,10 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Cells in all | about 122,000 | 133,257 synthesized (run 022); 211,195 instances in the flat netlist of the routed design (4 x 32,834 slice, run 017; top of run 018) (open) | runs 017, 018 and 022, `make flat-timing` |
 | SRAM macros | 28 | 28 (16 in the slices, 12 in the top) | RTL |
 | Setup slack at SS_aged after placement, slice | about -60 ps or better | +54.5 ps (ideal clocks) | run 027 |
-| Setup slack at SS_aged after placement, top | about -60 ps or better | -162.8 ps at the scan inputs of `u_slice0` before the chains are stitched and -91.4 ps at `bt*_dsp_valid`; every register-to-register path met (open) | run 027 (commit 48d9101) |
+| Setup slack at SS_aged after placement, top | about -60 ps or better | +22.9 ps after global placement; -174.7 ps after the placement stage, only at the scan ports of `u_slice0` and `u_slice3` before the chains are stitched; after the tree's repair -167.1 ps at the slices' scan inputs, every register-to-register path met (open) | run 029 (commit 9914ef5) |
 | Starting utilization of the outline | 52% | 52.0%, die 419.47 x 211.68 um (88,795 um2), slices 98.93 x 114.75 um | run 024 |
 | Clock insertion and skew, slice | 240 ps and 50 ps | 166.7 to 261.9 ps and 95.2 ps (open) | run 027 |
-| Clock insertion to the slice pins, top | 220 ps | about 216 ps (run 012); the top's own registers and SRAMs 428.9 to 726.8 ps after the tree (run 016) and 484.2 to 1,080.9 ps on the routed wires (run 018) (open) | runs 012, 016 and 018 |
+| Clock insertion to the slice pins, top | 220 ps | 126.8 ps (`u_slice1`), 161 ps on average; the top's own registers and SRAMs 288.4 to 464.9 ps (skew 176.5 ps, mean 378.7 ps against the slices' 382.2 ps), placement estimate after the tree (open) | run 029 (commit 82715cb) |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
 | Setup and hold after routing, every mode and corner | met | slice: setup -9.5 ps at SS_aged (13 endpoints, met at TT and FF), hold met (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | `signoff run`, slice run 027, top run 018 (commit a0d2708) |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice: VDD met, VSS 1.04% at an SRAM clock buffer (open); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 027, top run 018 |
@@ -144,11 +144,12 @@ Open, each listed in `signoff/pending` with its figure:
   369 pins over the 90 ps transition at `SS_aged` at the placement's repair buffers, IR drop 1.04% on VSS
   at an SRAM clock buffer in its north-east corner, the tree's insertion of 166.7 to 261.9 ps and skew of
   95.2 ps against 240 ps and 50 ps, and 117 trunk shapes below M5.
-- Top: placed on the frozen outline with the relay registers in a strip under the slices (run 027),
-  every register-to-register path meets setup after placement, but the scan ports before stitching and
-  the four `bt*_dsp_valid` outputs miss (-162.8 ps), and its route trial overflows by 63,959 units above
-  the inner data macros (142,674 with the relays in one box at the band's centre), so it was not routed
-  again. Its last routed layout and
+- Top: placed on the frozen outline with the relay registers in rows under their own slice and the
+  line crossbar split by bit into rows above the data macros (run 029). Every register-to-register path
+  meets setup after its tree, whose slice pins are clocked at 161 ps on average, but the top's own
+  registers spread over 176.5 ps. Its global route trial leaves 465 units of overflow with the route
+  stage's reserves (38,366 with placement's; run 027: 63,959), above the west half's inner macros and
+  the east pair channel, so it was not routed again. Its last routed layout and
   sign-off (run 018, on the old outline and RTL) fail routing, drc, lvs, ir, equiv, rtl, clocks, goals
   (die area) and levels, with setup -359.0 ps and hold -269.6 ps. Its tree (own registers up to 727 ps
   after the tree), the flat clock (1,017 ps, skew 503 ps) and flat timing are run 018's.
