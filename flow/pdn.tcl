@@ -48,6 +48,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_straps M5
 add_straps M6
+
+# Edge pair on M5
+if {[info exists edge_straps(M5)]} {
+  set core [[ord::get_db_block] getCoreArea]
+  set strap $straps(M5)
+  set pair [expr {2 * [dict get $strap width] + [dict get $strap spacing]}]
+  set offset [expr {[microns [$core dx]] - $pair - [dict get $edge_straps(M5) margin]}]
+  add_pdn_stripe -grid core -layer M5 -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset $offset -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

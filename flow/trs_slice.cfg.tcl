@@ -64,6 +64,11 @@ set supply_pin_layer     M6
 # once the regfiles were mended, and 2.4 mV and 2.5 mV at 5.94 um (run 025).
 set straps(M5)           {width 0.12  spacing 0.072 pitch 5.94  offset 0.300}
 set straps(M6)           {width 0.288 spacing 0.096 pitch 12.0  offset 0.513}
+# The M5 pitch leaves 5.2 um of rows east of the last pair on the new width,
+# and above the stack column those rows reached M5 only 10 um to the west
+# (run 027: 7.31 mV at the two SRAM clock buffers at the row ends). So one
+# more pair runs along the core's east edge.
+set edge_straps(M5)      {margin 0.3}
 
 # M5 straps over each macro. Each regfile draws 8.2 mA (5.7 mW) in 8.4 um
 # of width, about eight times the current per area of the geometry macro,
