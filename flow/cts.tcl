@@ -181,6 +181,15 @@ proc driver_of {net} {
   return ""
 }
 
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
 # Tree buffers include the delay buffers that balance the branches.
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
@@ -274,13 +283,18 @@ foreach {pin old_net} $macro_clock_pins {
       set best_distance $distance
     }
   }
-  set parent ""
-  foreach iterm [[driver_of $best] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set parent [$iterm getNet]
-    }
-  }
+  set parent [input_net [driver_of $best]]
+
+  # On the slice the buffer is fed one level above the leaf buffer. Fed from
+  # the leaf buffer's input, the state regfile was clocked 76 ps after the
+  # clock gates that its read data enables, which missed setup by 9.5 ps, and
+  # the SRAMs were the tree's latest sinks (run 027). A level higher they
+  # come about 40 ps earlier, ahead of the flops, as the plan allows.
   if {[info exists clock_sram_buffer]} {
+    set upper [driver_of $parent]
+    if {$upper ne "" && [is_repeater $upper] && [input_net $upper] ne ""} {
+      set parent [input_net $upper]
+    }
     lassign [[driver_of $best] getLocation] pin_x pin_y
   }
   add_clock_buffer clkbuf_sram_$sram_index $sram_clock_buffer $parent [list $pin] $pin_x $pin_y
@@ -473,6 +487,29 @@ foreach net $tree_nets {
   }
 }
 puts "Clock tree: rule clock_trunk on $trunk_nets trunk nets"
+
+# Where the root buffers are taken out, the nets of the buffer at the pin and
+# of the register tree's head run 75 um from the south edge to the branch
+# buffers of the north half, and their far ends reached 121 ps of transition
+# on the extracted wires, 115 ps at FF (run 027). They get triple width and
+# double spacing, which took the global route's estimate there from 82 to
+# 53 ps.
+if {[llength $gate_nets] > 0} {
+  set width {}
+  foreach name $trunk_layers {
+    set layer [$tech findLayer $name]
+    lappend width $name [microns [expr {3 * [$layer getWidth]}]]
+  }
+  create_ndr -name clock_root -width $width -spacing $spacing
+  set root_rule [$block findNonDefaultRule clock_root]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_(port|regs)_} [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      $net setNonDefaultRule $root_rule
+      puts "Clock tree: rule clock_root on [$net getName]"
+    }
+  }
+}
 
 global_connect
 check_supplies {VDD VSS}
