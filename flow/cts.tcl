@@ -285,17 +285,20 @@ foreach {pin old_net} $macro_clock_pins {
   }
   set parent [input_net [driver_of $best]]
 
-  # On the slice the buffer is fed one level above the leaf buffer. Fed from
-  # the leaf buffer's input, the state regfile was clocked 76 ps after the
-  # clock gates that its read data enables, which missed setup by 9.5 ps, and
-  # the SRAMs were the tree's latest sinks (run 027). A level higher they
-  # come about 40 ps earlier, ahead of the flops, as the plan allows.
+  # On the slice the buffer is fed one level above the leaf buffer, beside
+  # the buffer of that level. Fed from the leaf buffer's input, the state
+  # regfile was clocked 76 ps after the clock gates that its read data
+  # enables, which missed setup by 9.5 ps, and the SRAMs were the tree's
+  # latest sinks (run 027). A level higher they come about 40 ps earlier,
+  # ahead of the flops, as the plan allows. Beside the leaf buffer the wires
+  # of the upper level's net ran to each SRAM and slowed that net's flops.
   if {[info exists clock_sram_buffer]} {
     set upper [driver_of $parent]
+    lassign [[driver_of $best] getLocation] pin_x pin_y
     if {$upper ne "" && [is_repeater $upper] && [input_net $upper] ne ""} {
       set parent [input_net $upper]
+      lassign [$upper getLocation] pin_x pin_y
     }
-    lassign [[driver_of $best] getLocation] pin_x pin_y
   }
   add_clock_buffer clkbuf_sram_$sram_index $sram_clock_buffer $parent [list $pin] $pin_x $pin_y
   puts [format "Clock tree: %s/%s clocked from %s, beside %s" [$inst getName] [[$pin getMTerm] getName] \
