@@ -190,6 +190,17 @@ proc input_net {inst} {
   return ""
 }
 
+# Repeaters between the clock port and a net
+proc tree_depth {net} {
+  set depth 0
+  set driver [driver_of $net]
+  while {$driver ne "" && [is_repeater $driver]} {
+    incr depth
+    set driver [driver_of [input_net $driver]]
+  }
+  return $depth
+}
+
 # Tree buffers include the delay buffers that balance the branches.
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
@@ -355,6 +366,24 @@ if {[llength $gate_nets] > 0} {
     if {[string match clkbuf_regs_* [$head getName]]} {
       lassign [$port_buffer getLocation] x y
       $head setLocation [expr {$x + [[$port_buffer getMaster] getWidth]}] $y
+    }
+  }
+
+  # The tree builder can hang a gate on a branch buffer instead of a leaf
+  # buffer. One gate of 778 sat a level higher than the rest, and its eight
+  # registers came 30 ps before any other sink (pick_done at 166.7 ps, run
+  # 027). Such a gate gets a leaf buffer of its own beside it.
+  set gate_depths [dict create]
+  foreach gate [instances_of ICG*] {
+    dict set gate_depths $gate [tree_depth [[$gate findITerm CLK] getNet]]
+  }
+  set deepest [tcl::mathfunc::max {*}[dict values $gate_depths]]
+  dict for {gate depth} $gate_depths {
+    if {$depth < $deepest} {
+      set pin [$gate findITerm CLK]
+      lassign [$gate getLocation] x y
+      add_clock_buffer clkbuf_gate_[$gate getName] $clock_leaf_buffer [$pin getNet] [list $pin] $x $y
+      puts "Clock tree: gate [$gate getName] at depth $depth of $deepest gets a leaf buffer"
     }
   }
 }
