@@ -57,6 +57,32 @@ close $channel
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+
+proc router_violations {path} {
+  set count 0
+  if {[file exists $path]} {
+    set channel [open $path r]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+
+proc destroy_signal_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -89,13 +115,7 @@ foreach net [$block getNets] {
 # stage's.
 # The global router missed pins of nets that still had their detailed wires
 # (EST-0026, then RSZ-0074 in the repair), so every signal wire goes first.
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
+set destroyed [destroy_signal_wires $block]
 set tech [ord::get_db_tech]
 set bottom_number [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
 set top_number    [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
@@ -226,24 +246,114 @@ if {[env_or ECO_DRT_ITERATIONS 0] > 0} {
   lappend drt_arguments -droute_end_iter [env_or ECO_DRT_ITERATIONS 0]
 }
 detailed_route -output_drc $drc_report -verbose 1 {*}$drt_arguments
-
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report r]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $channel
-}
-
-write_db $build_dir/5_3_eco.odb
+set violations [router_violations $drc_report]
 
 set channel [open $report a]
 puts $channel "\nDetailed route"
 puts $channel "router violations  $violations"
 close $channel
+write_db $build_dir/5_3_eco.first.odb
+
+# ------------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------------------------
+
+# The detailed router detours nets round the crowded corridor by up to twice
+# their global route, so 369 pins broke the transition limit on the extracted
+# wires where the global route's estimate showed 32, and setup read 16 ps
+# worse (run 027). The repair is run again on the extracted parasitics. The
+# session's estimate is still the global route's, so unlike the first attempt
+# of run 017 the nets that the repair changes get the incremental global
+# route's parasitics, and the others keep their extracted ones. Every wire is
+# then routed again from the guides, which stay as they were for the nets
+# that did not change.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco.routed.spef
+foreach corner {SS_aged TT FF} {
+  read_spef -corner $corner $build_dir/5_3_eco.routed.spef
+}
+tee -file $report -append -quiet {puts "\nAfter the detailed route, extracted parasitics"}
+tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -digits 1}
+tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations  [sta::max_capacitance_violation_count]
+set channel [open $report a]
+puts $channel "max slew violations  $slew_violations"
+puts $channel "max cap violations   $cap_violations"
+close $channel
+
+set setup_slack [sta::format_time [sta::worst_slack_cmd max] 3]
+set hold_slack  [sta::format_time [sta::worst_slack_cmd min] 3]
+if {$slew_violations > 0 || $cap_violations > 0 || $setup_slack < 0 || $hold_slack < 5} {
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+  }
+
+  # The wires go before the incremental route, which otherwise misses pins
+  # of nets that still have them, as the first global route did. Hold keeps
+  # the first repair's 8 ps, setup gets 10 ps against the second route's
+  # changes, and the transition target is 72 ps.
+  set destroyed [destroy_signal_wires $block]
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+  set_dont_use $delay_cells
+  repair_design -slew_margin 20 -cap_margin 10
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement -max_displacement {30 30}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_legal_placement $build_dir/5_3_eco.check_placement.rpt "after the second repair"
+  global_connect
+
+  set new_cells 0
+  set resized_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr new_cells
+    } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+      incr resized_cells
+    }
+  }
+
+  global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion2.rpt -allow_congestion
+  tee -file $report -append -quiet {puts "\nAfter the second repair, extracted and incremental global-route parasitics"}
+  tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+  tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+  set channel [open $report a]
+  puts $channel "max slew violations  [sta::max_slew_violation_count]"
+  puts $channel "Second repair: $new_cells new cells, $resized_cells resized or moved"
+  close $channel
+  tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -violators -max_count 20}
+
+  set drc_report $build_dir/5_3_eco.drc2.rpt
+  detailed_route -output_drc $drc_report -verbose 1 {*}$drt_arguments
+  set violations [router_violations $drc_report]
+
+  set channel [open $report a]
+  puts $channel "\nSecond detailed route, $destroyed wires destroyed"
+  puts $channel "router violations  $violations"
+  close $channel
+}
+
+write_db $build_dir/5_3_eco.odb
+
 if {$violations > 0} {
   puts "WARNING: detailed route left $violations violations (see $drc_report)"
 }
