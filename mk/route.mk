@@ -28,18 +28,19 @@ TRUNK_LAYERS            = $(TRUNK_LAYERS_$(LEVEL))
 ROUTE_ENV_trs_slice     = ROUTE_REPAIR=0 ROUTE_DRT_ITERATIONS=6
 ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0
 
-# The slice's final stage reads the database of the timing repair on routed
-# wires (make eco), whose detailed router starts again from the guides and
-# runs as many passes as the route stage's. The top's reads the route stage's:
+# The slice's final stage reads the database of the repair on the extracted
+# parasitics (make eco-extracted), which follows the timing repair on routed
+# wires (make eco). Each of them routes every wire again from its guides, with
+# as many passes as it takes. The top's reads the route stage's:
 # on the top the repair did not finish (run 019), since every repeater that
 # repair_design inserted rerouted its nets through the incremental router,
 # whose overflow loop and overflow count ran over the whole congested band
 # each time. The slice's repair route runs to convergence: with the denser M5
 # grid of run 025 it left 57 violations after its seventh pass (run 027).
 ECO_ENV_trs_slice       =
-FINAL_INPUT_trs_slice   = 5_3_eco
+FINAL_INPUT_trs_slice   = 5_4_eco
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
-FINAL_NEEDS             = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
+FINAL_NEEDS             = $(if $(filter 5_4_eco,$(FINAL_INPUT)),eco-extracted,route)
 
 # The top's layout takes in the routed slice's layout and abstract.
 FINAL_INPUTS_trs_top    = $(BUILD)/trs_slice/6_final.stamp $(BUILD)/trs_slice/6_views.stamp
@@ -51,8 +52,8 @@ PIN_ACCESS_UM          ?= 0.5
 
 export CTS_INPUT TRUNK_LAYERS PYTHON
 
-.PHONY: cts route eco final route-trial picture-final check-clock-layers test-check-clock-layers \
-        cts-slice route-slice eco-slice final-slice check-clock-layers-slice \
+.PHONY: cts route eco eco-extracted final route-trial picture-final check-clock-layers test-check-clock-layers \
+        cts-slice route-slice eco-slice eco-extracted-slice final-slice check-clock-layers-slice \
         cts-top route-top final-top check-clock-layers-top
 
 # ============================================================================
@@ -76,6 +77,12 @@ eco: route
 	    $(PNR_INPUTS) flow/eco.tcl $(PNR_DIR)/5_2_route.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(ECO_ENV_$(LEVEL))),\
 	    $(ECO_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) $(call run_openroad,flow/eco.tcl,$(PNR_DIR)/5_3_eco.log))
 	@sed -n '/^Before repair/,$$p' $(PNR_DIR)/5_3_eco.rpt
+
+eco-extracted: eco
+	$(call stamped,repair on extracted parasitics $(LEVEL),$(PNR_DIR)/5_4_eco.stamp,\
+	    $(PNR_INPUTS) flow/eco_extracted.tcl $(PNR_DIR)/5_3_eco.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(ECO_ENV_$(LEVEL))),\
+	    $(ECO_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) $(call run_openroad,flow/eco_extracted.tcl,$(PNR_DIR)/5_4_eco.log))
+	@sed -n '/^Before repair/,$$p' $(PNR_DIR)/5_4_eco.rpt
 
 final: $(FINAL_NEEDS)
 	$(call stamped,final $(LEVEL),$(PNR_DIR)/6_final.stamp,\
@@ -129,7 +136,7 @@ test-check-clock-layers:
 # Per-level names
 # ============================================================================
 
-cts-slice route-slice eco-slice final-slice check-clock-layers-slice:
+cts-slice route-slice eco-slice eco-extracted-slice final-slice check-clock-layers-slice:
 	$(MAKE) --no-print-directory $(patsubst %-slice,%,$@) LEVEL=trs_slice
 
 cts-top route-top final-top check-clock-layers-top:
