@@ -22,6 +22,13 @@ load_design $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func $build_dir/5_4_eco.sdc.log
 
+# Scan enable is free here, as in placement and the tree stage. Held by case
+# analysis, its tree was left alone, and 41 of its pins read 90 to 102 ps on
+# the extracted wires of the first route (run 028).
+foreach port [get_ports -quiet scan_en] {
+  unset_case_analysis $port
+}
+
 set block [ord::get_db_block]
 set report $build_dir/5_4_eco.rpt
 file delete $report
