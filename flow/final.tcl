@@ -25,6 +25,85 @@ if {[info exists place_padding_sites] && $place_padding_sites > 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ------------------------------------------------------------------------------
+
+# Cells keep their footprint and pins, so the wires stay as routed. After the
+# slice's second route, extraction read setup -16.6 ps on 12 slot-table
+# state registers and hold -5.6 ps at the line registers (run 028), where the
+# repair had left +11.2 and +8.0 ps on its estimate. Cells on missing setup
+# paths go to SLVT, and cells on hold paths under 3 ps with 20 ps of
+# setup slack go to RVT. The repair's swaps on routed wires stopped in the global
+# router's callback (signal 11), so the swaps are made here by name.
+define_process_corner -ext_model_index 0 X
+if {$level eq "trs_slice"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/6_final.before.spef
+  foreach corner {SS_aged TT FF} {
+    read_spef -corner $corner $build_dir/6_final.before.spef
+  }
+
+  proc flavor_master {inst flavor} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem old] || $old eq $flavor} {
+      return NULL
+    }
+    return [[ord::get_db] findMaster $stem$flavor]
+  }
+
+  # Logic cells of the paths under a slack in ps, collected before any swap
+  proc missing_path_cells {min_max slack} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay $min_max -group_path_count 100 -slack_max $slack] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![regexp {^(DFF|SDF|DLL|ICG)} [[$inst getMaster] getName]]} {
+          lappend cells $inst
+        }
+      }
+    }
+    return [lsort -unique $cells]
+  }
+
+  set faster 0
+  for {set round 0} {$round < 6} {incr round} {
+    set count 0
+    foreach inst [missing_path_cells max 0] {
+      set master [flavor_master $inst SL]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr count
+      }
+    }
+    incr faster $count
+    if {$count == 0} {
+      break
+    }
+  }
+  set slower 0
+  for {set round 0} {$round < 6} {incr round} {
+    set count 0
+    foreach inst [missing_path_cells min 3] {
+      set pin [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] 0]
+      set master [flavor_master $inst R]
+      if {$master ne "NULL" && [get_property $pin slack_max] > 20} {
+        $inst swapMaster $master
+        incr count
+      }
+    }
+    incr slower $count
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "Swaps: $faster cells to SLVT for setup, $slower to RVT for hold"
+}
+
+# ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 
@@ -135,7 +214,6 @@ if {[catch {exec $python flow/stream.py \
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach corner {SS_aged TT FF} {
