@@ -47,6 +47,7 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 027    trs_top    4649dd4  global route  -622.6  -368,925         142,674             88,795 die
 027    trs_top    48d9101  placement     -162.8  -2,659                               88,795 die
 027    trs_top    48d9101  global route  -594.9  -57,332          63,959              88,795 die
+028    trs_slice  HEAD     final         +6.1    0         -3.4   0          0
 =====  =========  =======  ============  ======  ========  =====  =========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -99,6 +100,10 @@ trial of each of two floorplans.
 Run 024 gave the slice its new shape (98.93 x 114.75 um; its row: the tree's repair on placement's
 estimate) and the top its frozen outline of 88,795 um2 with the fill buffer in a strip under the data
 macros; its rows are the top's placement and a global route trial of ten iterations on it.
+
+Run 028 rebuilt the slice from its floorplan with the edge M5 pair, the SRAM clocks a level higher,
+the root-net rule and the repair on extracted parasitics; its row is the final stage's extraction
+after the threshold-voltage swaps.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
 by ``signoff run ... --record`` (run 022 for the slice, run 018 for the top); the check record compares later runs with it.

@@ -16,7 +16,10 @@ results had shown single-cycle paths with up to 400 um of wire across the top. T
 reviewed from the changed text alone, modelled and then written in RTL, and every testbench run passes
 on it (hit latency 10 cycles against 11). The outline was fixed at 419.47 x 211.68 um, 52% of the frozen
 contents (run 024). On that basis the slice was rebuilt to GDS and signed off with everything passing
-except setup (-9.5 ps), transition (369 pins) and IR drop on VSS (1.04%) (run 027). The top was placed
+except setup (-9.5 ps), transition (369 pins) and IR drop on VSS (1.04%) (run 027). Run 028 rebuilt
+the slice with an M5 pair along the core's east edge, the SRAM clocks a level higher in the tree, a
+wide rule on the clock root nets, a repair on the extracted parasitics with a second route and
+threshold-voltage swaps on the routed wires: setup is met (+6.1 ps), hold misses by 3.4 ps. The top was placed
 on the new outline with every register-to-register path met, but its route trial still overflows by
 63,959 units, so it was not routed again;
 its last routed layout and sign-off figures are run 018's. Section "Status" lists what is open.
@@ -39,10 +42,10 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Setup slack at SS_aged after placement, slice | about -60 ps or better | +54.5 ps (ideal clocks) | run 027 |
 | Setup slack at SS_aged after placement, top | about -60 ps or better | -162.8 ps at the scan inputs of `u_slice0` before the chains are stitched and -91.4 ps at `bt*_dsp_valid`; every register-to-register path met (open) | run 027 (commit 48d9101) |
 | Starting utilization of the outline | 52% | 52.0%, die 419.47 x 211.68 um (88,795 um2), slices 98.93 x 114.75 um | run 024 |
-| Clock insertion and skew, slice | 240 ps and 50 ps | 166.7 to 261.9 ps and 95.2 ps (open) | run 027 |
+| Clock insertion and skew, slice | 240 ps and 50 ps | 179.8 to 257.9 ps and 78.1 ps after the tree (open) | run 028 |
 | Clock insertion to the slice pins, top | 220 ps | about 216 ps (run 012); the top's own registers and SRAMs 428.9 to 726.8 ps after the tree (run 016) and 484.2 to 1,080.9 ps on the routed wires (run 018) (open) | runs 012, 016 and 018 |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
-| Setup and hold after routing, every mode and corner | met | slice: setup -9.5 ps at SS_aged (13 endpoints, met at TT and FF), hold met (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | `signoff run`, slice run 027, top run 018 (commit a0d2708) |
+| Setup and hold after routing, every mode and corner | met | slice: setup +6.1 ps, hold -3.4 ps (TNS -10.6 ps) on the final stage's extraction (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 028 (final stage), top run 018 (`signoff run`, commit a0d2708) |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice: VDD met, VSS 1.04% at an SRAM clock buffer (open); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 027, top run 018 |
 | SLVT share of cells | at most 32% | 0.9% slice, 3.3% top, 1.8% in all | `make check-slvt` on the routed run 017 slice and run 018 top |
 | Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 117 shapes with about 115 of 1,680 um of trunk wire below M5 (open); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 027, top run 018 |
@@ -141,10 +144,11 @@ registers (run 026); the outline is fixed at 419.47 x 211.68 um (run 024). Close
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slice (run 027): setup -9.5 ps on 13 endpoints at `SS_aged` (state regfile to a clock gate's enable),
-  369 pins over the 90 ps transition at `SS_aged` at the placement's repair buffers, IR drop 1.04% on VSS
-  at an SRAM clock buffer in its north-east corner, the tree's insertion of 166.7 to 261.9 ps and skew of
-  95.2 ps against 240 ps and 50 ps, and 117 trunk shapes below M5.
+- Slice (run 028): hold -3.4 ps on the final stage's extraction after the second route, the north
+  loads of the clock root net over the 90 ps transition, the tree's insertion of 179.8 to 257.9 ps
+  and skew of 78.1 ps against 240 ps and 50 ps, and the trunk shapes below M5 (117 in run 027).
+  Setup is met (+6.1 ps) and the grid's north-east corner is mended; sign-off's run 028 gives the
+  final figures (`runs/028_slice_closure.rst`).
 - Top: placed on the frozen outline with the relay registers in a strip under the slices (run 027),
   every register-to-register path meets setup after placement, but the scan ports before stitching and
   the four `bt*_dsp_valid` outputs miss (-162.8 ps), and its route trial overflows by 63,959 units above
