@@ -156,7 +156,14 @@ from 121 ps) at their far ends on the first route's wires. The port net's 19.8 f
 - The port root net stays over 90 ps at its two north loads.
 - The latest register at 257.9 ps on the tree's estimate (290.9 ps extracted) and the skew of 78.1 ps
   miss the 240 ps and 50 ps targets; the trunk layers were not worked on.
-- The sign-off run was started on this layout as the last step; its verdict is given in
-  ``signoff/pending`` and the README only where it finished.
+- ``signoff run signoff/trs_slice.toml -j 6 --record`` on this layout (items finished at the time of
+  writing): setup met at every corner, hold -1.1 ps at ``FF`` (3 endpoints, ``lret_line[453]`` to
+  ``u_dispatch.line_data[453]``), 52 pins over 90 ps at ``SS_aged`` (worst ``_35355_/A2``, 137.4 ps),
+  4 at ``TT`` and 1 at ``FF``, and lvs failed on 7 M2 wires of the database missing from the GDS, new
+  in this run and not traced. Equivalence, crossings, bench, parasitics and placement passed.
+- ``make check-clock-layers-slice`` fails with 524 trunk shapes below M5 (117 in run 027), most on
+  leaf-level nets of the second route and on the two root nets under their wide rule.
+- ``make cell-classes-slice``: 33,956 cells (21,389 logic, 9,100 repair, 2,098 hold, 944 clock tree,
+  425 scan). ``make views-slice``: ``VIEW CHECK PASSED: trs_slice``.
 - The fix of the grid near the north-east corner was judged with OpenROAD's own solver, not by a
   sign-off run before the full one.
