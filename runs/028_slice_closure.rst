@@ -160,7 +160,11 @@ from 121 ps) at their far ends on the first route's wires. The port net's 19.8 f
   writing): setup met at every corner, hold -1.1 ps at ``FF`` (3 endpoints, ``lret_line[453]`` to
   ``u_dispatch.line_data[453]``), 52 pins over 90 ps at ``SS_aged`` (worst ``_35355_/A2``, 137.4 ps),
   4 at ``TT`` and 1 at ``FF``, and lvs failed on 7 M2 wires of the database missing from the GDS, new
-  in this run and not traced. Equivalence, crossings, bench, parasitics and placement passed.
+  in this run and not traced. drc failed with the same missing wires and markers that stock blocks
+  do not have (V1.M2.EN.2 10,479, M3.S.6 1,518, M2.S.6 339 and three more rules), also not traced; the
+  threshold-voltage swaps after routing and the second route are the changes that came with them.
+  ir passed on both rails, as did equivalence, crossings, bench, coverage, rtl, parasitics and
+  placement.
 - ``make check-clock-layers-slice`` fails with 524 trunk shapes below M5 (117 in run 027), most on
   leaf-level nets of the second route and on the two root nets under their wide rule.
 - ``make cell-classes-slice``: 33,956 cells (21,389 logic, 9,100 repair, 2,098 hold, 944 clock tree,

@@ -46,7 +46,7 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Clock insertion to the slice pins, top | 220 ps | about 216 ps (run 012); the top's own registers and SRAMs 428.9 to 726.8 ps after the tree (run 016) and 484.2 to 1,080.9 ps on the routed wires (run 018) (open) | runs 012, 016 and 018 |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
 | Setup and hold after routing, every mode and corner | met | slice: setup +6.1 ps, hold -1.1 ps at FF (3 endpoints) by sign-off, 52 pins over the 90 ps transition at SS_aged (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 028 (final stage), top run 018 (`signoff run`, commit a0d2708) |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice: VDD met, VSS 1.04% at an SRAM clock buffer (open); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 027, top run 018 |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice: met on both rails (run 028); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 027, top run 018 |
 | SLVT share of cells | at most 32% | 0.9% slice, 3.3% top, 1.8% in all | `make check-slvt` on the routed run 017 slice and run 018 top |
 | Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 524 shapes below M5 (open, run 028; 117 in run 027); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 027, top run 018 |
 
@@ -147,8 +147,9 @@ Open, each listed in `signoff/pending` with its figure:
 - Slice (run 028): hold -3.4 ps on the final stage's extraction after the second route, the north
   loads of the clock root net over the 90 ps transition, the tree's insertion of 179.8 to 257.9 ps
   and skew of 78.1 ps against 240 ps and 50 ps, and the trunk shapes below M5 (117 in run 027).
-  Setup is met (+6.1 ps) and the grid's north-east corner is mended; sign-off's run 028 gives the
-  final figures (`runs/028_slice_closure.rst`).
+  Setup is met and IR drop passes on both rails; sign-off's run 028 found hold -1.1 ps at FF,
+  52 transition pins and new lvs and drc failures (7 M2 wires missing from the GDS, 10,479
+  V1.M2.EN.2 markers) that are not yet traced (`runs/028_slice_closure.rst`).
 - Top: placed on the frozen outline with the relay registers in a strip under the slices (run 027),
   every register-to-register path meets setup after placement, but the scan ports before stitching and
   the four `bt*_dsp_valid` outputs miss (-162.8 ps), and its route trial overflows by 63,959 units above
