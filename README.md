@@ -19,7 +19,7 @@ contents (run 024). On that basis the slice was rebuilt to GDS and signed off wi
 except setup (-9.5 ps), transition (369 pins) and IR drop on VSS (1.04%) (run 027). Run 028 rebuilt
 the slice with an M5 pair along the core's east edge, the SRAM clocks a level higher in the tree, a
 wide rule on the clock root nets, a repair on the extracted parasitics with a second route and
-threshold-voltage swaps on the routed wires: setup is met (+6.1 ps), hold misses by 3.4 ps. The top was placed
+threshold-voltage swaps on the routed wires: setup is met and IR drop passes, while hold (-1.1 ps at FF), 52 transition pins and new drc and lvs failures stay open. The top was placed
 on the new outline with every register-to-register path met, but its route trial still overflows by
 63,959 units, so it was not routed again;
 its last routed layout and sign-off figures are run 018's. Section "Status" lists what is open.
