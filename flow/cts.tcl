@@ -183,6 +183,26 @@ proc driver_of {net} {
   return ""
 }
 
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Repeaters between the clock port and a net
+proc tree_depth {net} {
+  set depth 0
+  set driver [driver_of $net]
+  while {$driver ne "" && [is_repeater $driver]} {
+    incr depth
+    set driver [driver_of [input_net $driver]]
+  }
+  return $depth
+}
+
 # Tree buffers include the delay buffers that balance the branches.
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
@@ -276,14 +296,22 @@ foreach {pin old_net} $macro_clock_pins {
       set best_distance $distance
     }
   }
-  set parent ""
-  foreach iterm [[driver_of $best] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set parent [$iterm getNet]
-    }
-  }
+  set parent [input_net [driver_of $best]]
+
+  # On the slice the buffer is fed one level above the leaf buffer, beside
+  # the buffer of that level. Fed from the leaf buffer's input, the state
+  # regfile was clocked 76 ps after the clock gates that its read data
+  # enables, which missed setup by 9.5 ps, and the SRAMs were the tree's
+  # latest sinks (run 027). A level higher they come about 40 ps earlier,
+  # ahead of the flops, as the plan allows. Beside the leaf buffer the wires
+  # of the upper level's net ran to each SRAM and slowed that net's flops.
   if {[info exists clock_sram_buffer]} {
+    set upper [driver_of $parent]
     lassign [[driver_of $best] getLocation] pin_x pin_y
+    if {$upper ne "" && [is_repeater $upper] && [input_net $upper] ne ""} {
+      set parent [input_net $upper]
+      lassign [$upper getLocation] pin_x pin_y
+    }
   }
   add_clock_buffer clkbuf_sram_$sram_index $sram_clock_buffer $parent [list $pin] $pin_x $pin_y
   puts [format "Clock tree: %s/%s clocked from %s, beside %s" [$inst getName] [[$pin getMTerm] getName] \
@@ -343,6 +371,24 @@ if {[llength $gate_nets] > 0 && [llength $slice_clock_pins] == 0} {
     if {[string match clkbuf_regs_* [$head getName]]} {
       lassign [$port_buffer getLocation] x y
       $head setLocation [expr {$x + [[$port_buffer getMaster] getWidth]}] $y
+    }
+  }
+
+  # The tree builder can hang a gate on a branch buffer instead of a leaf
+  # buffer. One gate of 778 sat a level higher than the rest, and its eight
+  # registers came 30 ps before any other sink (pick_done at 166.7 ps, run
+  # 027). Such a gate gets a leaf buffer of its own beside it.
+  set gate_depths [dict create]
+  foreach gate [instances_of ICG*] {
+    dict set gate_depths $gate [tree_depth [[$gate findITerm CLK] getNet]]
+  }
+  set deepest [tcl::mathfunc::max {*}[dict values $gate_depths]]
+  dict for {gate depth} $gate_depths {
+    if {$depth < $deepest} {
+      set pin [$gate findITerm CLK]
+      lassign [$gate getLocation] x y
+      add_clock_buffer clkbuf_gate_[$gate getName] $clock_leaf_buffer [$pin getNet] [list $pin] $x $y
+      puts "Clock tree: gate [$gate getName] at depth $depth of $deepest gets a leaf buffer"
     }
   }
 }
@@ -482,6 +528,29 @@ foreach net $tree_nets {
   }
 }
 puts "Clock tree: rule clock_trunk on $trunk_nets trunk nets"
+
+# Where the root buffers are taken out, the nets of the buffer at the pin and
+# of the register tree's head run 75 um from the south edge to the branch
+# buffers of the north half, and their far ends reached 121 ps of transition
+# on the extracted wires, 115 ps at FF (run 027). They get triple width and
+# double spacing, which took the global route's estimate there from 82 to
+# 53 ps.
+if {[llength $gate_nets] > 0} {
+  set width {}
+  foreach name $trunk_layers {
+    set layer [$tech findLayer $name]
+    lappend width $name [microns [expr {3 * [$layer getWidth]}]]
+  }
+  create_ndr -name clock_root -width $width -spacing $spacing
+  set root_rule [$block findNonDefaultRule clock_root]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_(port|regs)_} [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      $net setNonDefaultRule $root_rule
+      puts "Clock tree: rule clock_root on [$net getName]"
+    }
+  }
+}
 
 global_connect
 check_supplies {VDD VSS}

@@ -57,6 +57,32 @@ close $channel
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+
+proc router_violations {path} {
+  set count 0
+  if {[file exists $path]} {
+    set channel [open $path r]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+
+proc destroy_signal_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -89,13 +115,7 @@ foreach net [$block getNets] {
 # stage's.
 # The global router missed pins of nets that still had their detailed wires
 # (EST-0026, then RSZ-0074 in the repair), so every signal wire goes first.
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
+set destroyed [destroy_signal_wires $block]
 set tech [ord::get_db_tech]
 set bottom_number [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
 set top_number    [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
@@ -226,24 +246,14 @@ if {[env_or ECO_DRT_ITERATIONS 0] > 0} {
   lappend drt_arguments -droute_end_iter [env_or ECO_DRT_ITERATIONS 0]
 }
 detailed_route -output_drc $drc_report -verbose 1 {*}$drt_arguments
-
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report r]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $channel
-}
-
-write_db $build_dir/5_3_eco.odb
+set violations [router_violations $drc_report]
 
 set channel [open $report a]
 puts $channel "\nDetailed route"
 puts $channel "router violations  $violations"
 close $channel
+write_db $build_dir/5_3_eco.odb
+
 if {$violations > 0} {
   puts "WARNING: detailed route left $violations violations (see $drc_report)"
 }

@@ -133,6 +133,16 @@ Global route on the tree database
 
    TRIAL PENDING
 
+Next
+====
+
+The overflow left sits where the band carries the banks' line outputs from the pair channels to the
+crossbar rows and the crossbar's outputs to the relay rows of the far slices, among repeaters every
+25 um. The next floorplan is to be judged at global route on the tree database, as here: the
+crossbar parts beside the pair channel whose macros feed them most, and the relay rows of each slice
+nearer the crossbar rows of its far half; then the route stage with enough iterations to reach zero
+overflow, repair on its parasitics, and the detailed route to convergence.
+
 What was not done
 =================
 

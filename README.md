@@ -7,7 +7,7 @@ child hits. It is built as four placements of one hardened partition (`trs_slice
 a top level (`trs_top`) that holds the four-bank node cache, the crossbar, the memory arbiter, the prefetch
 throttle and the register port. The target is ASAP7 at 850 MHz (1.176 ns) at the ten-year aged slow corner.
 
-![trs_slice after routing, run 027](runs/img/trs_slice_final.png)
+![trs_slice after routing, run 028](runs/img/trs_slice_final.png)
 
 The design is **not signed off**. The RTL, testbench, models, constraints and the flow of both levels exist
 at full size. After the first full pass, the request and the line return each gained one relay register
@@ -16,10 +16,15 @@ results had shown single-cycle paths with up to 400 um of wire across the top. T
 reviewed from the changed text alone, modelled and then written in RTL, and every testbench run passes
 on it (hit latency 10 cycles against 11). The outline was fixed at 419.47 x 211.68 um, 52% of the frozen
 contents (run 024). On that basis the slice was rebuilt to GDS and signed off with everything passing
-except setup (-9.5 ps), transition (369 pins) and IR drop on VSS (1.04%) (run 027). The top was placed
-on the new outline with its relay registers under their own slices and its line crossbar in rows above
-the data macros, and its clock tree was built (run 029), but its route trial still overflows by 465
-units, so it was not routed again; its last routed layout and sign-off figures are run 018's. Section "Status" lists what is open.
+except setup (-9.5 ps), transition (369 pins) and IR drop on VSS (1.04%) (run 027). Run 028 rebuilt
+the slice with an M5 pair along the core's east edge, the SRAM clocks a level higher in the tree, a
+wide rule on the clock root nets, a repair on the extracted parasitics with a second route and
+threshold-voltage swaps on the routed wires: setup is met and IR drop passes, while hold (-1.1 ps at
+FF), 52 transition pins and new drc and lvs failures stay open. The top was placed on the new outline
+with its relay registers under their own slices and its line crossbar in rows above the data macros,
+and its clock tree was built (run 029), but its route trial still overflows by 465 units, so it was
+not routed again; its last routed layout and sign-off figures are run 018's. Section "Status" lists
+what is open.
 
 ## Targets and results
 
@@ -39,13 +44,13 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Setup slack at SS_aged after placement, slice | about -60 ps or better | +54.5 ps (ideal clocks) | run 027 |
 | Setup slack at SS_aged after placement, top | about -60 ps or better | +22.9 ps after global placement; -174.7 ps after the placement stage, only at the scan ports of `u_slice0` and `u_slice3` before the chains are stitched; after the tree's repair -167.1 ps at the slices' scan inputs, every register-to-register path met (open) | run 029 (commit 9914ef5) |
 | Starting utilization of the outline | 52% | 52.0%, die 419.47 x 211.68 um (88,795 um2), slices 98.93 x 114.75 um | run 024 |
-| Clock insertion and skew, slice | 240 ps and 50 ps | 166.7 to 261.9 ps and 95.2 ps (open) | run 027 |
+| Clock insertion and skew, slice | 240 ps and 50 ps | 179.8 to 257.9 ps and 78.1 ps after the tree (open) | run 028 |
 | Clock insertion to the slice pins, top | 220 ps | 126.8 ps (`u_slice1`), 161 ps on average; the top's own registers and SRAMs 288.4 to 464.9 ps (skew 176.5 ps, mean 378.7 ps against the slices' 382.2 ps), placement estimate after the tree (open) | run 029 (commit 82715cb) |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
-| Setup and hold after routing, every mode and corner | met | slice: setup -9.5 ps at SS_aged (13 endpoints, met at TT and FF), hold met (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | `signoff run`, slice run 027, top run 018 (commit a0d2708) |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice: VDD met, VSS 1.04% at an SRAM clock buffer (open); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 027, top run 018 |
+| Setup and hold after routing, every mode and corner | met | slice: setup +6.1 ps, hold -1.1 ps at FF (3 endpoints) by sign-off, 52 pins over the 90 ps transition at SS_aged (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 028 (final stage), top run 018 (`signoff run`, commit a0d2708) |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice: met on both rails (run 028); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 027, top run 018 |
 | SLVT share of cells | at most 32% | 0.9% slice, 3.3% top, 1.8% in all | `make check-slvt` on the routed run 017 slice and run 018 top |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 117 shapes with about 115 of 1,680 um of trunk wire below M5 (open); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 027, top run 018 |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 524 shapes below M5 (open, run 028; 117 in run 027); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 027, top run 018 |
 
 ## Layout
 
@@ -87,7 +92,8 @@ targets:
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan LEVEL=trs_slice`, `make scan-sim` | scan insertion after placement, and the shift simulation through every chain |
 | `make cts`, `make route`, `make final` | clock tree, routing and fill, GDS, netlist and SPEF of one level |
-| `make eco LEVEL=trs_slice` | timing repair on the routed slice: every wire removed, a new global route, repair on its parasitics and a new detailed route; the slice's final stage reads it (run 017; at the top it did not finish, run 019) |
+| `make eco LEVEL=trs_slice` | timing repair on the routed slice: every wire removed, a new global route, repair on its parasitics and a new detailed route (run 017; at the top it did not finish, run 019) |
+| `make eco-extracted LEVEL=trs_slice` | the same repair again on the extracted parasitics of `make eco`'s route, then a new global and detailed route; the slice's final stage reads it (run 028) |
 | `make scan-hops LEVEL=...` | a report on the tree database: what each hold cell feeds, and scan hops on one leaf, behind one clock gate or between gates |
 | `make route-trial LEVEL=... TRIAL_DB=...` | a global route of any placed database, overflow allowed, to judge a floorplan |
 | `make abstract LEVEL=trs_slice` | the slice's LEF and its Liberty for each corner from the routed slice, one corner a session |
@@ -140,10 +146,12 @@ registers (run 026); the outline is fixed at 419.47 x 211.68 um (run 024). Close
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slice (run 027): setup -9.5 ps on 13 endpoints at `SS_aged` (state regfile to a clock gate's enable),
-  369 pins over the 90 ps transition at `SS_aged` at the placement's repair buffers, IR drop 1.04% on VSS
-  at an SRAM clock buffer in its north-east corner, the tree's insertion of 166.7 to 261.9 ps and skew of
-  95.2 ps against 240 ps and 50 ps, and 117 trunk shapes below M5.
+- Slice (run 028): hold -3.4 ps on the final stage's extraction after the second route, the north
+  loads of the clock root net over the 90 ps transition, the tree's insertion of 179.8 to 257.9 ps
+  and skew of 78.1 ps against 240 ps and 50 ps, and the trunk shapes below M5 (117 in run 027).
+  Setup is met and IR drop passes on both rails; sign-off's run 028 found hold -1.1 ps at FF,
+  52 transition pins and new lvs and drc failures (7 M2 wires missing from the GDS, 10,479
+  V1.M2.EN.2 markers) that are not yet traced (`runs/028_slice_closure.rst`).
 - Top: placed on the frozen outline with the relay registers in rows under their own slice and the
   line crossbar split by bit into rows above the data macros (run 029). Every register-to-register path
   meets setup after its tree, whose slice pins are clocked at 161 ps on average, but the top's own
