@@ -138,7 +138,12 @@ registers (run 026); the outline is fixed at 419.47 x 211.68 um (run 024). Close
   clock gate (runs 014 and 016);
 - the slice on its new shape (98.93 x 114.75 um), with clock gates cloned by location (run 023) and the
   mended grid (run 025), routed to GDS with no router violation and run through `signoff run`: lvs, drc,
-  routing, equiv, rtl, clocks, crossings, gatesim, bench, coverage and power pass (run 027);
+  routing, equiv, rtl, clocks, crossings, gatesim, bench, coverage and power pass (run 027; run 028's
+  rebuild fails lvs and drc, listed below);
+- the top's band placed by design: relay registers in rows under their own slice, the line crossbar
+  split by bit into rows above the data macros, scan twins that keep their placement group, a scan
+  order that starts from the start pin's side, and a tree whose slice pins are reached in 161 ps on
+  average (run 029);
 - the shared flow procedures, a placement check that removes an earlier report in every stage, and the
   report of placed cells by class (`make cell-classes-slice`, `-top`);
 - the hand-off views of the slice (`make views-slice`) and their comparison with the database
@@ -159,9 +164,10 @@ Open, each listed in `signoff/pending` with its figure:
   stage's reserves (38,366 with placement's; run 027: 63,959), above the west half's inner macros and
   the east pair channel, so it was not routed again. Its last routed layout and
   sign-off (run 018, on the old outline and RTL) fail routing, drc, lvs, ir, equiv, rtl, clocks, goals
-  (die area) and levels, with setup -359.0 ps and hold -269.6 ps. Its tree (own registers up to 727 ps
-  after the tree), the flat clock (1,017 ps, skew 503 ps) and flat timing are run 018's.
+  (die area) and levels, with setup -359.0 ps and hold -269.6 ps. Its routed tree (own registers up to
+  1,081 ps), the flat clock (1,017 ps, skew 503 ps) and flat timing are run 018's.
 - The top's views (`make views-top`) need a routed top and have not been built from one.
 
-The slice's sign-off at run 027 gives SIGNOFF OPEN. Where `signoff` itself could not serve the design, a
+The slice's last finished sign-off run (run 027) gives SIGNOFF OPEN; run 028's was stopped before its
+mutants check and gave no verdict. Where `signoff` itself could not serve the design, a
 pending row would start with 'tool:'; there is none. No run has given SIGNOFF PASS at either level.
