@@ -136,12 +136,13 @@ Global route on the tree database
 Next
 ====
 
-The overflow left sits where the band carries the banks' line outputs from the pair channels to the
-crossbar rows and the crossbar's outputs to the relay rows of the far slices, among repeaters every
-25 um. The next floorplan is to be judged at global route on the tree database, as here: the
-crossbar parts beside the pair channel whose macros feed them most, and the relay rows of each slice
-nearer the crossbar rows of its far half; then the route stage with enough iterations to reach zero
-overflow, repair on its parasitics, and the detailed route to convergence.
+The overflow left sits where the band carries the banks' line outputs from the pair channels up to
+the crossbar rows, among repeaters about every 25 um, above the west half's inner macros and at the
+east pair channel. The west half carries the ray buses besides (152 wires to every slice from the
+west edge). The next floorplans are to be judged at global route on the tree database with the route
+stage's reserves, and the route stage then needs enough congestion iterations to reach zero overflow
+before its repair and a detailed route to convergence. The top's own registers must come within 50 ps
+of the slices' registers.
 
 What was not done
 =================

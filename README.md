@@ -116,9 +116,9 @@ the check fails with the expected message.
 `build/` may be a link to a folder elsewhere. Stages rerun only when the content of their inputs changes.
 CI runs `.ci/run`: `make test`, the two `signoff run --only` commands above, the slice's flow through
 placement with `make check-floorplan CHECK_LEVELS=trs_slice`, the top's synthesis, and `signoff run --early`
-on the slice's global placement and the top's synthesized netlist. On a clean clone of commit a734faf with
-15 cores it took 17 min 1 s with every step passing (the top's function run 995 s, the slice's 739 s, the
-slice's flow 812 s), while other builds shared the machine; the `lock` check reads N/A there, since a
+on the slice's global placement and the top's synthesized netlist. On a clean clone of commit 6739022 with
+15 cores it took 10 min 37 s with all nine steps passing (the top's function run 613 s, the slice's 354 s,
+the slice's flow 406 s), while a route trial shared the machine; the `lock` check reads N/A there, since a
 clone has no locked copies beside it.
 
 ## Status
