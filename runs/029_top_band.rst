@@ -78,6 +78,10 @@ remaining overflow still lies above the west half's inner macros and the east ha
 
 .. image:: img/trs_top_congestion_run029.png
 
+The floorplan check on that placement (``scripts/check_floorplan.tcl`` on its ``4_2_place.odb``)
+passes: die of 88,794 um2, 16 macros in R0 or MY with their keep-outs, 9,400 instances inside their
+24 placement regions, three plain slice channels of 6.48 um and 4,709 signal ports on their edges.
+
 Clock tree
 ==========
 
@@ -129,9 +133,10 @@ its serpentine always began with the west end. The first band now starts at the 
 Global route on the tree database
 =================================
 
-.. code-block:: text
-
-   TRIAL PENDING
+A route trial of 30 congestion iterations with the route stage's reserves was started on the tree
+database (``make route-trial TRIAL_DB=build/trs_top/5_1_cts.odb TRIAL_ITERATIONS=30``). Its
+iterations slowed from about 1.5 to 10 minutes each, and it was still in its 28th iteration, with
+overflow left, after two hours, so it gave no figure and was stopped.
 
 Next
 ====
