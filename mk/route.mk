@@ -37,10 +37,15 @@ ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAI
 # whose overflow loop and overflow count ran over the whole congested band
 # each time. The slice's repair route runs to convergence: with the denser M5
 # grid of run 025 it left 57 violations after its seventh pass (run 027).
+# The last repair (make eco-patch) keeps the wires of that route and routes
+# only the nets that it changes: the full route of the repair on extracted
+# parasitics left 52 transition pins and hold -1.1 ps at FF (run 030).
 ECO_ENV_trs_slice       =
-FINAL_INPUT_trs_slice   = 5_4_eco
+FINAL_INPUT_trs_slice   = 5_5_patch
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
-FINAL_NEEDS             = $(if $(filter 5_4_eco,$(FINAL_INPUT)),eco-extracted,route)
+FINAL_NEEDS             = $(or $(FINAL_NEEDS_$(FINAL_INPUT)),route)
+FINAL_NEEDS_5_4_eco     = eco-extracted
+FINAL_NEEDS_5_5_patch   = eco-patch
 
 # The top's layout takes in the routed slice's layout and abstract.
 FINAL_INPUTS_trs_top    = $(BUILD)/trs_slice/6_final.stamp $(BUILD)/trs_slice/6_views.stamp
@@ -52,8 +57,8 @@ PIN_ACCESS_UM          ?= 0.5
 
 export CTS_INPUT TRUNK_LAYERS PYTHON
 
-.PHONY: cts route eco eco-extracted final route-trial picture-final check-clock-layers test-check-clock-layers \
-        cts-slice route-slice eco-slice eco-extracted-slice final-slice check-clock-layers-slice \
+.PHONY: cts route eco eco-extracted eco-patch final route-trial picture-final check-clock-layers test-check-clock-layers \
+        cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice final-slice check-clock-layers-slice \
         cts-top route-top final-top check-clock-layers-top
 
 # ============================================================================
@@ -83,6 +88,12 @@ eco-extracted: eco
 	    $(PNR_INPUTS) flow/eco_extracted.tcl $(PNR_DIR)/5_3_eco.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(ECO_ENV_$(LEVEL))),\
 	    $(ECO_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) $(call run_openroad,flow/eco_extracted.tcl,$(PNR_DIR)/5_4_eco.log))
 	@sed -n '/^Before repair/,$$p' $(PNR_DIR)/5_4_eco.rpt
+
+eco-patch: eco-extracted
+	$(call stamped,last repair with changed nets routed $(LEVEL),$(PNR_DIR)/5_5_patch.stamp,\
+	    $(PNR_INPUTS) flow/eco_patch.tcl flow/extract_spef.tcl $(PNR_DIR)/5_4_eco.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(ECO_ENV_$(LEVEL))),\
+	    $(ECO_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) PATCH_LOG=$(PNR_DIR)/5_5_patch.log $(call run_openroad,flow/eco_patch.tcl,$(PNR_DIR)/5_5_patch.log))
+	@sed -n '/^Before repair/,$$p' $(PNR_DIR)/5_5_patch.rpt
 
 final: $(FINAL_NEEDS)
 	$(call stamped,final $(LEVEL),$(PNR_DIR)/6_final.stamp,\
@@ -136,7 +147,7 @@ test-check-clock-layers:
 # Per-level names
 # ============================================================================
 
-cts-slice route-slice eco-slice eco-extracted-slice final-slice check-clock-layers-slice:
+cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice final-slice check-clock-layers-slice:
 	$(MAKE) --no-print-directory $(patsubst %-slice,%,$@) LEVEL=trs_slice
 
 cts-top route-top final-top check-clock-layers-top:

@@ -1,0 +1,394 @@
+# ------------------------------------------------------------------------------
+# eco_patch.tcl : last repair on extracted parasitics, changed nets routed
+# ------------------------------------------------------------------------------
+# The repair on extracted parasitics (eco_extracted.tcl) routes every wire
+# again, and the new route takes new detours: run 030 left 52 pins over the
+# transition limit and hold -1.1 ps at FF after it. This stage repairs what
+# is left on the extracted wires of that route and keeps them: only the nets
+# of new, resized or moved cells lose their wires and are routed again.
+# Unchanged cells are locked while the new ones are legalized.
+
+source flow/common.tcl
+source flow/procs.tcl
+
+source flow/$level.cfg.tcl
+set_thread_count $::env(THREADS)
+
+set trunk_layers [env_or TRUNK_LAYERS {M5 M6}]
+set input        [env_or PATCH_INPUT 5_4_eco]
+
+load_design $build_dir/$input.odb
+
+set ::clock_tree_built 1
+read_constraints $sdc_func $build_dir/5_5_patch.sdc.log
+
+# Scan enable is free, as in the earlier repairs, so that shift paths are
+# repaired too.
+foreach port [get_ports -quiet scan_en] {
+  unset_case_analysis $port
+}
+
+set block [ord::get_db_block]
+set report $build_dir/5_5_patch.rpt
+file delete $report
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set_wire_rc -clock -layer [lindex $trunk_layers 0]
+
+proc report_state {title} {
+  global report
+  tee -file $report -append -quiet [list puts "\n$title"]
+  tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+  tee -file $report -append -quiet {report_tns -digits 1}
+  tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+  tee -file $report -append -quiet {report_tns -min -digits 1}
+  set channel [open $report a]
+  puts $channel "max slew violations  [sta::max_slew_violation_count]"
+  puts $channel "max cap violations   [sta::max_capacitance_violation_count]"
+  close $channel
+}
+
+# A cell whose footprint, place or orientation changes gets its nets routed
+# again; a swap between threshold-voltage flavours keeps the wires.
+proc cell_state {inst} {
+  return [list [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc flavor_master {inst flavor} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem old] || $old eq $flavor} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem$flavor]
+}
+
+# Pins over the transition limit, from the checker's own report
+proc slew_violators {} {
+  sta::with_output_to_variable text {report_check_types -max_slew -violators -max_count 1000}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches, and this stage keeps the routed
+# wires, so they are extracted in a session of their own.
+if {[catch {exec env EXTRACT_DB=$build_dir/$input.odb EXTRACT_SPEF=$build_dir/5_5_patch.before.spef \
+              [info nameofexecutable] -no_init -exit flow/extract_spef.tcl \
+              > $build_dir/5_5_patch.extract.log 2>@1} message]} {
+  flow_fail "extraction of the routed database failed: $message"
+}
+
+# Nets that the repair makes or changes get the placement estimate, the
+# others keep their extracted parasitics.
+estimate_parasitics -placement
+foreach corner {SS_aged TT FF} {
+  read_spef -corner $corner $build_dir/5_5_patch.before.spef
+}
+report_state "Before repair, extracted parasitics"
+tee -file $report -append -quiet {report_check_types -max_slew -violators -max_count 10}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+# Transition to 72 ps (the limit less 20%), hold with 8 ps, as in the earlier
+# repairs, and setup with 5 ps where the hold cells take it.
+global_route -start_incremental
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
+repair_design -slew_margin 20 -cap_margin 10
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 8 -max_buffer_percent 1
+set_dont_use $delay_cells
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 50
+repair_design -slew_margin 20 -cap_margin 10
+
+# The hold repair can leave a few endpoints within its margin (RSZ-0064).
+# Each gets a delay cell at its pin where its setup slack allows.
+set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+set patch_index 0
+for {set round 0} {$round < 3} {incr round} {
+  set count 0
+  # Endpoint names first: a path object does not outlive a netlist change.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 3] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  foreach name [lsort -unique $endpoints] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin slack_max] < 30} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name patch_hold_$patch_index -net_name patch_hold_net_$patch_index
+    incr patch_index
+    incr count
+  }
+  if {$count == 0} {
+    break
+  }
+}
+puts "Repair: $patch_index delay cells at hold endpoints"
+
+# Pins still over the limit: a clock pin's driver goes to SLVT, which keeps
+# its footprint and the tree's wires; a data pin, whose driver meets the
+# limit but whose routed wire is slow, gets a buffer halfway along the wire.
+set split_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+set split_index 0
+set clock_swaps 0
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    set master [flavor_master [$driver getInst] SL]
+    if {$master ne "NULL"} {
+      [$driver getInst] swapMaster $master
+      incr clock_swaps
+    }
+    continue
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$iterm getAvgXY] found x1 y1
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $split_cell -load_pins [list $pin] \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -buffer_name patch_slew_$split_index -net_name patch_slew_net_$split_index
+  incr split_index
+}
+puts "Repair: $clock_swaps clock drivers to SLVT, $split_index wires split"
+
+# Only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement -max_displacement {30 30}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_legal_placement $build_dir/5_5_patch.check_placement.rpt
+global_connect
+
+# ------------------------------------------------------------------------------
+# Nets routed again
+# ------------------------------------------------------------------------------
+
+set changed {}
+set new_cells 0
+set resized_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend changed $inst
+    incr new_cells
+  } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+    lappend changed $inst
+    incr resized_cells
+  }
+}
+
+proc destroy_net_wires {insts} {
+  set count 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+set rerouted [destroy_net_wires $changed]
+
+# Routed with the old wires kept, the router stalled at 258 violations after
+# 64 passes, and again at 261 once the wires of their 226 nets had gone too
+# (first runs of this stage). So by default every signal wire goes after the
+# incremental global route, and the router routes the whole slice again
+# within the guides: those of the old route for unchanged nets and new ones
+# for the nets that the repair changed (PATCH_ROUTE=changed keeps the
+# unchanged wires instead).
+set route_mode [env_or PATCH_ROUTE all]
+
+global_route -end_incremental -congestion_report_file $build_dir/5_5_patch.congestion.rpt -allow_congestion
+report_state "After repair, extracted and estimated parasitics"
+if {$route_mode eq "all"} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+set channel [open $report a]
+puts $channel "Repair: $new_cells new cells, $resized_cells resized or moved, $rerouted nets routed again"
+close $channel
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -violators -max_count 20}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# The router can stop on a pin without an access point (DRT-1231), also on
+# a net that the repair left alone. The wires of that pin's cell and of the
+# cells beside it in its row then go as well, and the route starts again,
+# at most eight times.
+set drc_report $build_dir/5_5_patch.drc.rpt
+set log_path   [env_or PATCH_LOG $build_dir/5_5_patch.log]
+set reach      [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+
+proc row_neighbours {inst reach} {
+  set box [$inst getBBox]
+  set found [list $inst]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {![[$other getMaster] isCore]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMin] == [$box yMin] && [$other_box xMax] >= [$box xMin] - $reach \
+          && [$other_box xMin] <= [$box xMax] + $reach} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
+proc count_violations {path} {
+  set violations 0
+  if {[file exists $path]} {
+    set channel [open $path r]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+    }
+    close $channel
+  }
+  return $violations
+}
+
+# Signal nets named in the router's report
+proc violation_nets {path} {
+  set nets [dict create]
+  set channel [open $path r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $name $net
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict values $nets]
+}
+
+# Should the router leave violations, the wires of every signal net in its
+# report go, and it routes again, at most twice more.
+set seen_pins {}
+for {set round 0} {1} {incr round} {
+  set seen_pins {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+      break
+    }
+    set pin ""
+    regexp {Pin (\S+) does not have access point} $message -> pin
+    if {$pin eq "" && [file exists $log_path]} {
+      set channel [open $log_path r]
+      foreach line [split [read $channel] "\n"] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+      }
+      close $channel
+    }
+    if {$pin eq "" || $attempt > 8 || $pin in $seen_pins} {
+      flow_fail "detailed route stopped after attempt $attempt: $message"
+    }
+    lappend seen_pins $pin
+    # The router writes the instance name as the database holds it; the pin
+    # is looked up with and without its escapes.
+    set iterm "NULL"
+    foreach candidate [list $pin [string map {\\ {}} $pin]] {
+      set split [string last / $candidate]
+      set inst [$block findInst [string range $candidate 0 [expr {$split - 1}]]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $candidate [expr {$split + 1}] end]]
+        break
+      }
+    }
+    if {$iterm eq "NULL"} {
+      flow_fail "detailed route stopped at $pin, which the database does not have: $message"
+    }
+    set count [destroy_net_wires [row_neighbours [$iterm getInst] $reach]]
+    puts "Detailed route: attempt $attempt stopped at $pin; $count more nets routed again"
+    set channel [open $report a]
+    puts $channel "Detailed route attempt $attempt stopped at $pin (DRT-1231), $count more nets routed again"
+    close $channel
+  }
+  set violations [count_violations $drc_report]
+  if {$violations == 0 || $round >= 2} {
+    break
+  }
+  set nets [violation_nets $drc_report]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Detailed route: round $round left $violations violations; [llength $nets] of their nets routed again"
+  set channel [open $report a]
+  puts $channel "Detailed route round $round left $violations violations, [llength $nets] of their nets routed again"
+  close $channel
+}
+
+write_db $build_dir/5_5_patch.odb
+
+set channel [open $report a]
+puts $channel "\nDetailed route"
+puts $channel "router violations  $violations"
+close $channel
+if {$violations > 0} {
+  puts "WARNING: detailed route left $violations violations (see $drc_report)"
+}
