@@ -7,6 +7,9 @@
 # is left on the extracted wires of that route and keeps them: only the nets
 # of new, resized or moved cells lose their wires and are routed again.
 # Unchanged cells are locked while the new ones are legalized.
+# The slice's final stage does not read this stage: in run 031 its route
+# within the incremental global route's guides broke the transition limit
+# on 312 pins (mk/route.mk).
 
 source flow/common.tcl
 source flow/procs.tcl

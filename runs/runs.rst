@@ -57,6 +57,10 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 030    trs_top    7104b7b  global route  -310.4  -63,660          373                 88,795 die
 030    trs_top    7104b7b  clock tree    -278.0  -1,166    +5.0                       88,795 die
 030    trs_top    7104b7b  global route  -490.0  -99,771          39,093              88,795 die
+031    trs_slice  e8d6418  final         +1.3    0         +3.1              0
+031    trs_top    7104b7b  GR scan DB    -681.1  -71,479          6,066               88,795 die
+031    trs_top    7104b7b  GR tree DB    -530.5  -59,115          24,979              88,795 die
+031    trs_top    7104b7b  GR no hold    -531.1  -125,284         18,327              88,795 die
 =====  =========  =======  ============  ======  ========  =====  =========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -125,6 +129,12 @@ route trial of the placed database with the route stage's reserves, the tree sta
 placement's estimate, and the route stage's global route of the tree database (ten iterations),
 after which the run was stopped.
 Its slice row is the second sign-off run of the slice (area: sign-off's cell area).
+
+Run 031's slice row is the final stage's extraction of the last repair stage (``make eco-patch``), whose
+route left no router violation but 312 transition pins, so the flow went back to run 030's final input;
+no sign-off run was made on it. Its top rows are global routes of run 030's databases (ten iterations,
+the route stage's reserves, trunk rules off): the scan database, the tree database, and the tree
+database with its 3,640 hold cells removed.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
 by ``signoff run ... --record`` (run 030 for the slice, run 018 for the top); the check record compares later runs with it.

@@ -94,6 +94,7 @@ targets:
 | `make cts`, `make route`, `make final` | clock tree, routing and fill, GDS, netlist and SPEF of one level |
 | `make eco LEVEL=trs_slice` | timing repair on the routed slice: every wire removed, a new global route, repair on its parasitics and a new detailed route (run 017; at the top it did not finish, run 019) |
 | `make eco-extracted LEVEL=trs_slice` | the same repair again on the extracted parasitics of `make eco`'s route, then a new global and detailed route; the slice's final stage reads it (run 028) |
+| `make eco-patch LEVEL=trs_slice` | a last repair on the extracted wires of `make eco-extracted`'s route (delay cells at hold endpoints that the repair leaves, a buffer on slow routed wires, SLVT drivers on slow clock pins), then the slice routed again within the incremental global route's guides; not in the slice's flow, since its route broke the transition limit on 312 pins (run 031) |
 | `make scan-hops LEVEL=...` | a report on the tree database: what each hold cell feeds, and scan hops on one leaf, behind one clock gate or between gates |
 | `make route-trial LEVEL=... TRIAL_DB=...` | a global route of any placed database, overflow allowed, to judge a floorplan |
 | `make abstract LEVEL=trs_slice` | the slice's LEF and its Liberty for each corner from the routed slice, one corner a session |
@@ -116,10 +117,10 @@ the check fails with the expected message.
 `build/` may be a link to a folder elsewhere. Stages rerun only when the content of their inputs changes.
 CI runs `.ci/run`: `make test`, the two `signoff run --only` commands above, the slice's flow through
 placement with `make check-floorplan CHECK_LEVELS=trs_slice`, the top's synthesis, and `signoff run --early`
-on the slice's global placement and the top's synthesized netlist. On a clean clone of commit 6739022 with
-15 cores it took 10 min 37 s with all nine steps passing (the top's function run 613 s, the slice's 354 s,
-the slice's flow 406 s), while a route trial shared the machine; the `lock` check reads N/A there, since a
-clone has no locked copies beside it.
+on the slice's global placement and the top's synthesized netlist. On a clean clone of commit e8d6418 with
+15 cores it took 24 min 19 s with all nine steps passing, run at low priority beside an eight-thread
+detailed route (run 031); alone it took 10 to 16 minutes (commits 6739022 and e4b3853). The `lock`
+check reads N/A there, since a clone has no locked copies beside it.
 
 ## Status
 
@@ -155,7 +156,10 @@ Open, each listed in `signoff/pending` with its figure:
   in the session that writes the layout (extraction dropped all 56,761 router patches). Sign-off gives
   SIGNOFF OPEN with 25 checks passing: hold -1.1 ps at FF (3 endpoints) and 52 transition pins stay
   open, as do the tree's insertion of 179.8 to 257.9 ps and skew of 78.1 ps against 240 ps and 50 ps
-  (run 028) and 518 trunk shapes below M5 (`runs/030_rebuild.rst`).
+  (run 028) and 518 trunk shapes below M5 (`runs/030_rebuild.rst`). A last repair on the extracted
+  wires (`make eco-patch`, run 031) met every limit on its estimate, but its route broke the
+  transition limit on 312 pins, so the final stage still reads run 030's repair
+  (`runs/031_patch_probes.rst`).
 - Top: placed on the frozen outline with the relay registers in rows under their own slice and the
   line crossbar split by bit into rows above the data macros (run 029), and rebuilt on run 028's slice
   (run 030). The placed database's route trial leaves 373 units of overflow, but the tree stage and
@@ -167,6 +171,10 @@ Open, each listed in `signoff/pending` with its figure:
   routing, drc, lvs, ir, equiv, rtl, clocks, goals (die area) and levels, with setup -359.0 ps and hold
   -269.6 ps. Its routed tree (own registers up to 1,081 ps), the flat clock (1,017 ps, skew 503 ps) and
   flat timing are run 018's.
+- Top, where the overflow comes from (run 031, global routes of run 030's databases): 6,066 units
+  once the scan chains are stitched, 24,979 on the tree database and 18,327 with its hold cells removed.
+  The tree's registers, nine or ten stages deep, spread from 370.6 to 546.9 ps, one leaf stage taking 166 ps
+  to the fill buffer's gates.
 - The top's views (`make views-top`) need a routed top and have not been built from one.
 
 The slice's last sign-off run (run 030) gives SIGNOFF OPEN. Where `signoff` itself could not serve the design, a
