@@ -460,10 +460,24 @@ proc clock_gate_of {flop} {
 # in the slice's tree of run 012). A stripe is therefore crossed gate group by
 # gate group: the groups follow each other in the stripe's order of their
 # centres, and each group is crossed in bands of its own.
+# Where the level's settings give scan_group_tile_um, a gate group is cut
+# into square tiles of that size, so that no hop runs the width of a group
+# that spreads across the band (run 031: 387 hops over 20 um, about 22 mm of
+# wire and 2,736 repair buffers on the top's scan flops).
 proc gated_stripe_order {members start_xy end_xy band_height} {
+  global scan_group_tile_um
+  set tile 0
+  if {[info exists scan_group_tile_um]} {
+    set tile [expr {round($scan_group_tile_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
   set groups [dict create]
   foreach flop $members {
-    dict lappend groups [clock_gate_of $flop] $flop
+    set key [clock_gate_of $flop]
+    if {$tile > 0} {
+      lassign [center_of $flop] x y
+      lappend key [expr {$x / $tile}] [expr {$y / $tile}]
+    }
+    dict lappend groups $key $flop
   }
   set centres {}
   dict for {gate flops} $groups {

@@ -184,6 +184,9 @@ set scan_ports           {scan_in scan_out}
 # own segment follows slice 3 (flow/scan.tcl).
 set scan_segment_after_blocks 1
 
+# Each clock gate's registers are chained tile by tile.
+set scan_group_tile_um   20
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
