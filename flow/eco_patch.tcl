@@ -7,9 +7,6 @@
 # is left on the extracted wires of that route and keeps them: only the nets
 # of new, resized or moved cells lose their wires and are routed again.
 # Unchanged cells are locked while the new ones are legalized.
-# The slice's final stage does not read this stage: in run 031 its route
-# within the incremental global route's guides broke the transition limit
-# on 312 pins (mk/route.mk).
 
 source flow/common.tcl
 source flow/procs.tcl
@@ -68,13 +65,15 @@ proc flavor_master {inst flavor} {
 # Pins over the transition limit, from the checker's own report
 proc slew_violators {} {
   sta::with_output_to_variable text {report_check_types -max_slew -violators -max_count 1000}
-  set pins {}
+  set pins [dict create]
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+      if {![dict exists $pins $pin] || [dict get $pins $pin] < $slew} {
+        dict set pins $pin $slew
+      }
     }
   }
-  return [lsort -unique $pins]
+  return $pins
 }
 
 # ------------------------------------------------------------------------------
@@ -107,20 +106,38 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
 }
 
-# Transition to 72 ps (the limit less 20%), hold with 8 ps, as in the earlier
-# repairs, and setup with 5 ps where the hold cells take it.
 global_route -start_incremental
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
-repair_design -slew_margin 20 -cap_margin 10
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 8 -max_buffer_percent 1
-set_dont_use $delay_cells
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 50
-repair_design -slew_margin 20 -cap_margin 10
 
-# The hold repair can leave a few endpoints within its margin (RSZ-0064).
-# Each gets a delay cell at its pin where its setup slack allows.
+# The generic repair (transition with 20% margin, hold with 8 ps) added 317
+# cells on run 030's layout, and their nets could not be routed again without
+# new detours elsewhere (run 031). Only the pins that miss a limit are
+# repaired here. Cells are inserted before any threshold-voltage swap, since
+# a swap made outside the resizer leaves parasitics that it refuses to
+# update (EST-0104).
+proc net_driver_pin {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    return ""
+  }
+  if {[$iterm isOutputSignal]} {
+    return $iterm
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+# Hold endpoints under 3 ps at any corner get a delay cell at their pin,
+# where 30 ps of setup slack allow it.
 set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+set dbu [$block getDbUnitsPerMicron]
 set patch_index 0
 for {set round 0} {$round < 3} {incr round} {
   set count 0
@@ -136,7 +153,6 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name patch_hold_$patch_index -net_name patch_hold_net_$patch_index
@@ -149,48 +165,53 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "Repair: $patch_index delay cells at hold endpoints"
 
-# Pins still over the limit: a clock pin's driver goes to SLVT, which keeps
-# its footprint and the tree's wires; a data pin, whose driver meets the
-# limit but whose routed wire is slow, gets a buffer halfway along the wire.
-set split_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+# A data pin over 100 ps, or one whose driver is SLVT already, gets a buffer
+# halfway along its wire. On run 030's layout an SLVT driver brought 34 of
+# 54 pins under the limit, and none of those over 100 ps.
+set split_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_SL] 0]
 set split_index 0
-set clock_swaps 0
-foreach name [slew_violators] {
+dict for {name slew} [slew_violators] {
   set pin [get_pins -quiet $name]
   if {$pin eq "" || [get_property $pin direction] ne "input"} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+  set driver [net_driver_pin $pin]
+  if {$driver eq "" || [[$iterm getNet] getSigType] eq "CLOCK"} {
     continue
   }
-  set net [$iterm getNet]
-  set driver ""
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver $other
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  if {[$net getSigType] eq "CLOCK"} {
-    set master [flavor_master [$driver getInst] SL]
-    if {$master ne "NULL"} {
-      [$driver getInst] swapMaster $master
-      incr clock_swaps
-    }
+  if {$slew <= 100.0 && [flavor_master [$driver getInst] SL] ne "NULL"} {
     continue
   }
   lassign [$driver getAvgXY] found x0 y0
   lassign [$iterm getAvgXY] found x1 y1
-  set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell $split_cell -load_pins [list $pin] \
     -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
     -buffer_name patch_slew_$split_index -net_name patch_slew_net_$split_index
   incr split_index
 }
-puts "Repair: $clock_swaps clock drivers to SLVT, $split_index wires split"
+puts "Repair: $split_index wires split"
+
+# Drivers of the pins still over the limit to SLVT
+set slew_swaps 0
+dict for {name slew} [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set driver [net_driver_pin $pin]
+  if {$driver eq ""} {
+    continue
+  }
+  set master [flavor_master [$driver getInst] SL]
+  if {$master ne "NULL"} {
+    [$driver getInst] swapMaster $master
+    incr slew_swaps
+  }
+}
+puts "Repair: $slew_swaps drivers of slow pins to SLVT"
+report_state "After the repair, before legalization"
+tee -file $report -append -quiet {report_check_types -max_slew -violators -max_count 20}
 
 # Only new and resized cells move.
 set locked {}
@@ -243,14 +264,11 @@ proc destroy_net_wires {insts} {
 }
 set rerouted [destroy_net_wires $changed]
 
-# Routed with the old wires kept, the router stalled at 258 violations after
-# 64 passes, and again at 261 once the wires of their 226 nets had gone too
-# (first runs of this stage). So by default every signal wire goes after the
-# incremental global route, and the router routes the whole slice again
-# within the guides: those of the old route for unchanged nets and new ones
-# for the nets that the repair changed (PATCH_ROUTE=changed keeps the
-# unchanged wires instead).
-set route_mode [env_or PATCH_ROUTE all]
+# After the generic repair of run 031, the router stalled at 258 violations
+# with the old wires kept, so PATCH_ROUTE=all takes every signal wire after
+# the incremental global route. The targeted repair changes few nets, and
+# the old wires stay by default.
+set route_mode [env_or PATCH_ROUTE changed]
 
 global_route -end_incremental -congestion_report_file $build_dir/5_5_patch.congestion.rpt -allow_congestion
 report_state "After repair, extracted and estimated parasitics"

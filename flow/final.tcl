@@ -92,13 +92,38 @@ if {$level eq "trs_slice"} {
       break
     }
   }
+  # Drivers of pins over the transition limit, which the route of the last
+  # repair's nets can leave a few ps over (run 032)
+  set sharper {}
+  sta::with_output_to_variable text {report_check_types -max_slew -violators -max_count 1000}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set driver $iterm
+    if {![$iterm isOutputSignal]} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+    }
+    set inst [$driver getInst]
+    set master [flavor_master $inst SL]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      lappend sharper $inst
+    }
+  }
+
   set slower 0
   for {set round 0} {$round < 6} {incr round} {
     set count 0
     foreach inst [missing_path_cells min 3] {
       set pin [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] 0]
       set master [flavor_master $inst R]
-      if {$master ne "NULL" && [get_property $pin slack_max] > 20} {
+      if {$master ne "NULL" && [get_property $pin slack_max] > 20 && $inst ni $sharper} {
         $inst swapMaster $master
         incr count
       }
@@ -108,7 +133,7 @@ if {$level eq "trs_slice"} {
       break
     }
   }
-  puts "Swaps: $faster cells to SLVT for setup, $slower to RVT for hold"
+  puts "Swaps: $faster cells to SLVT for setup, [llength $sharper] for transition, $slower to RVT for hold"
 }
 
 # ------------------------------------------------------------------------------

@@ -37,15 +37,14 @@ ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAI
 # whose overflow loop and overflow count ran over the whole congested band
 # each time. The slice's repair route runs to convergence: with the denser M5
 # grid of run 025 it left 57 violations after its seventh pass (run 027).
-# The last repair on that route's extracted wires (make eco-patch) is not
-# in the slice's flow: its repair met every limit on its estimate, but
-# routing only the changed nets stalled the router at 258 violations, and
-# routing every wire within the incremental global route's guides, which
-# ran the repaired nets up to five times their old length, broke the
-# transition limit on over 300 pins (run 031). The final stage reads the
-# repair on extracted parasitics, as in run 030.
+# The slice's final stage reads the last repair on that route's extracted
+# wires (make eco-patch), which repairs only the pins that miss a limit and
+# keeps every other wire. Its generic form (transition with 20% margin, hold
+# with 8 ps) changed 377 nets, and their route stalled at 258 violations or,
+# with every wire routed again, broke the transition limit on 312 pins
+# (run 031).
 ECO_ENV_trs_slice       =
-FINAL_INPUT_trs_slice   = 5_4_eco
+FINAL_INPUT_trs_slice   = 5_5_patch
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(or $(FINAL_NEEDS_$(FINAL_INPUT)),route)
 FINAL_NEEDS_5_4_eco     = eco-extracted
