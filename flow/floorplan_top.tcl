@@ -739,26 +739,6 @@ foreach half {low high} x0 [list $core_x0 $strip_x0] x1 [list $strip_x1 $core_x1
 # Pins
 # ------------------------------------------------------------------------------
 
-# The south edge under each pair channel stays clear of pins. The channel
-# carries the wires of both macros' pins, and the fill data pins under it
-# brought their registers, input buffers and hold cells into the channel's
-# foot, the densest spot of the top's global route (run 032).
-set data_macros {}
-foreach inst [concat $data_low $data_high] {
-  lappend data_macros [list [$inst getName] [microns [[$inst getBBox] xMin]]]
-}
-set pin_exclusions {}
-set data_macros [lsort -real -index 1 $data_macros]
-foreach left_entry [lrange $data_macros 0 end-1] right_entry [lrange $data_macros 1 end] {
-  set left  [[ord::get_db_block] findInst [lindex $left_entry 0]]
-  set right [[ord::get_db_block] findInst [lindex $right_entry 0]]
-  if {[$left getOrient] eq "MY" && [$right getOrient] eq "R0"} {
-    lappend pin_exclusions [format "bottom:%.2f-%.2f" [microns [[$left getBBox] xMax]] [microns [[$right getBBox] xMin]]]
-  }
-}
-odb::dbStringProperty_create [ord::get_db_block] pin_exclusions $pin_exclusions
-puts "Pins: south edge clear of the pair channels ($pin_exclusions)"
-
 place_io
 
 # ------------------------------------------------------------------------------

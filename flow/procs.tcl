@@ -382,14 +382,6 @@ proc place_io {} {
     }
   }
 
-  # Spans of an edge kept clear of pins, kept in the database by the floorplan
-  set clear_property [odb::dbStringProperty_find $block pin_exclusions]
-  if {$clear_property ne "NULL"} {
-    foreach span [$clear_property getValue] {
-      lappend exclusions -exclude $span
-    }
-  }
-
   # Port groups
   set edge_names {north top south bottom west left east right}
 
