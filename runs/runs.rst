@@ -61,6 +61,12 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 031    trs_top    7104b7b  GR scan DB    -681.1  -71,479          6,066               88,795 die
 031    trs_top    7104b7b  GR tree DB    -530.5  -59,115          24,979              88,795 die
 031    trs_top    7104b7b  GR no hold    -531.1  -125,284         18,327              88,795 die
+032    trs_slice  ececc34  final         +9.6    0         +3.1              0
+032    trs_slice  ececc34  sign-off      +14.2   0         +3.3   0          0        5,209
+032    trs_top    e4854d3  GR scan DB    -524.0  -52,544          4,256               88,795 die
+032    trs_top    e4854d3  clock tree    -294.1  -1,178    +0.1                       88,795 die
+032    trs_top    e4854d3  GR tree DB    -547.0  -63,551          17,832              88,795 die
+032    trs_top    032d0a3  GR scan DB    -507.4  -39,852          5,430               88,795 die
 =====  =========  =======  ============  ======  ========  =====  =========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -136,5 +142,10 @@ no sign-off run was made on it. Its top rows are global routes of run 030's data
 the route stage's reserves, trunk rules off): the scan database, the tree database, and the tree
 database with its 3,640 hold cells removed.
 
+Run 032's slice rows are the final stage's extraction after the targeted last repair and the sign-off
+run on it (area: sign-off's cell area). Its top rows are global routes as in run 031 (the scan database
+and the tree database with the scan order by tiles, then the scan database with the south pins kept out
+of the pair channels) and the tree stage after repair on placement's estimate.
+
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
-by ``signoff run ... --record`` (run 030 for the slice, run 018 for the top); the check record compares later runs with it.
+by ``signoff run ... --record`` (run 032 for the slice, run 018 for the top); the check record compares later runs with it.

@@ -7,7 +7,7 @@ child hits. It is built as four placements of one hardened partition (`trs_slice
 a top level (`trs_top`) that holds the four-bank node cache, the crossbar, the memory arbiter, the prefetch
 throttle and the register port. The target is ASAP7 at 850 MHz (1.176 ns) at the ten-year aged slow corner.
 
-![trs_slice after routing, run 028](runs/img/trs_slice_final.png)
+![trs_slice after routing, run 032](runs/img/trs_slice_final.png)
 
 The design is **not signed off**. The RTL, testbench, models, constraints and the flow of both levels exist
 at full size. After the first full pass, the request and the line return each gained one relay register
@@ -23,8 +23,10 @@ threshold-voltage swaps on the routed wires: setup is met and IR drop passes, wh
 FF), 52 transition pins and new drc and lvs failures stay open. The top was placed on the new outline
 with its relay registers under their own slices and its line crossbar in rows above the data macros,
 and its clock tree was built (run 029), but its route trial still overflows by 465 units, so it was
-not routed again; its last routed layout and sign-off figures are run 018's. Section "Status" lists
-what is open.
+not routed again; its last routed layout and sign-off figures are run 018's. Run 032 replaced the
+slice's last repair with one that repairs only the pins that miss a limit and keeps every other wire:
+setup and hold now pass sign-off, and 4 transition pins stay open, two of them at the end of the
+register tree's root wire. Section "Status" lists what is open.
 
 ## Targets and results
 
@@ -45,9 +47,9 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Setup slack at SS_aged after placement, top | about -60 ps or better | -57.0 ps without the scan ports, -213.9 ps at the scan ports of the slices before the chains are stitched; after the tree's repair -278.0 ps at the slices' scan inputs (open) | run 030 (commit 7104b7b; run 029: +22.9 ps after global placement) |
 | Starting utilization of the outline | 52% | 52.0%, die 419.47 x 211.68 um (88,795 um2), slices 98.93 x 114.75 um | run 024 |
 | Clock insertion and skew, slice | 240 ps and 50 ps | 179.8 to 257.9 ps and 78.1 ps after the tree (open) | run 028 |
-| Clock insertion to the slice pins, top | 220 ps | from 122.9 ps (`u_slice2`); the top's registers' mean 392.8 ps against the slices' 375.6 ps, latest 478.2 ps at `fill_data[180]` (run 029: 288.4 to 464.9 ps), placement estimate after the tree (open) | run 030 (commit 7104b7b) |
+| Clock insertion to the slice pins, top | 220 ps | 131.5 to 177.3 ps (met); the top's registers 328.0 to 448.1 ps, mean 392.9 ps, against the slices' 375.6 ps, latest in the south strip (open), placement estimate after the tree | run 032 (commit e4854d3; run 030: registers to 478.2 ps) |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
-| Setup and hold after routing, every mode and corner | met | slice: setup +6.1 ps, hold -1.1 ps at FF (3 endpoints) by sign-off, 52 pins over the 90 ps transition at SS_aged (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 028 (final stage), top run 018 (`signoff run`, commit a0d2708) |
+| Setup and hold after routing, every mode and corner | met | slice: setup +14.2 ps, hold +3.3 ps by sign-off (met), 4 pins over the 90 ps transition at SS_aged, worst 96.7 ps at the register tree's root wire (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 032 (`signoff run`, commit ececc34), top run 018 (`signoff run`, commit a0d2708) |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice: met on both rails (run 028); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 027, top run 018 |
 | SLVT share of cells | at most 32% | 0.9% slice, 3.3% top, 1.8% in all | `make check-slvt` on the routed run 017 slice and run 018 top |
 | Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 524 shapes below M5 (open, run 028; 117 in run 027); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 027, top run 018 |
@@ -152,14 +154,13 @@ registers (run 026); the outline is fixed at 419.47 x 211.68 um (run 024). Close
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slice (run 030, commit d7e3536): drc and lvs pass again, since the final stage no longer extracts
-  in the session that writes the layout (extraction dropped all 56,761 router patches). Sign-off gives
-  SIGNOFF OPEN with 25 checks passing: hold -1.1 ps at FF (3 endpoints) and 52 transition pins stay
-  open, as do the tree's insertion of 179.8 to 257.9 ps and skew of 78.1 ps against 240 ps and 50 ps
-  (run 028) and 518 trunk shapes below M5 (`runs/030_rebuild.rst`). A last repair on the extracted
-  wires (`make eco-patch`, run 031) met every limit on its estimate, but its route broke the
-  transition limit on 312 pins, so the final stage still reads run 030's repair
-  (`runs/031_patch_probes.rst`).
+- Slice (run 032, commit ececc34): the last repair on the extracted wires (`make eco-patch`) puts
+  delay cells at hold endpoints under 3 ps, a buffer halfway on slow data wires and SLVT drivers on
+  the rest, and routes only the 50 nets that it changed; the final stage reads it. Sign-off gives
+  SIGNOFF OPEN with 26 checks passing: setup and hold pass, and 4 pins over the 90 ps transition stay open (worst 96.7 ps
+  at the end of the register tree's 75 um root wire, whose head the repair made SLVT), as do the
+  tree's insertion of 179.8 to 257.9 ps and skew of 78.1 ps against 240 ps and 50 ps (run 028) and 518
+  trunk shapes below M5 (run 030) (`runs/032_targeted_patch.rst`).
 - Top: placed on the frozen outline with the relay registers in rows under their own slice and the
   line crossbar split by bit into rows above the data macros (run 029), and rebuilt on run 028's slice
   (run 030). The placed database's route trial leaves 373 units of overflow, but the tree stage and
@@ -175,7 +176,15 @@ Open, each listed in `signoff/pending` with its figure:
   once the scan chains are stitched, 24,979 on the tree database and 18,327 with its hold cells removed.
   The tree's registers, nine or ten stages deep, spread from 370.6 to 546.9 ps, one leaf stage taking 166 ps
   to the fill buffer's gates.
+- Top, run 032: the scan chains now cross each clock gate's registers tile by tile (20 um), which
+  took the scan stage's repair buffers from 3,102 to 1,948 and the tree database's global-route
+  overflow from 24,979 to 17,832 units. Keeping the south edge under the pair channels clear of pins
+  cleared the east hot column, but the displaced pins stood beside the west channel and its column
+  grew (scan database 5,430 units against 4,256), so that change was reverted.
+  Most of the tree stage's hold endpoints are port and SRAM inputs rather than register to register,
+  and a separate tree for the south strip cut the tree's spread from 120 to 73 ps but added hold
+  cells and clock transition misses, so it was not kept. The top was not routed.
 - The top's views (`make views-top`) need a routed top and have not been built from one.
 
-The slice's last sign-off run (run 030) gives SIGNOFF OPEN. Where `signoff` itself could not serve the design, a
+The slice's last sign-off run (run 032) gives SIGNOFF OPEN with 26 checks passing. Where `signoff` itself could not serve the design, a
 pending row would start with 'tool:'; there is none. No run has given SIGNOFF PASS at either level.
