@@ -140,9 +140,8 @@ registers (run 026); the outline is fixed at 419.47 x 211.68 um (run 024). Close
 - scan in both levels (8 slice chains, 9 top chains, flushed by `make scan-sim`), ordered clock gate by
   clock gate (runs 014 and 016);
 - the slice on its new shape (98.93 x 114.75 um), with clock gates cloned by location (run 023) and the
-  mended grid (run 025), routed to GDS with no router violation and run through `signoff run`: lvs, drc,
-  routing, equiv, rtl, clocks, crossings, gatesim, bench, coverage and power pass (run 027; run 028's
-  rebuild fails lvs and drc, listed below);
+  mended grid (run 025), routed to GDS with no router violation and run through `signoff run`: every
+  check but electrical passes, setup and hold among them (run 032);
 - the top's band placed by design: relay registers in rows under their own slice, the line crossbar
   split by bit into rows above the data macros, scan twins that keep their placement group, a scan
   order that starts from the start pin's side, and a tree whose slice pins are reached in 161 ps on
