@@ -29,6 +29,21 @@ if {$reserves eq ""} {
   }
 }
 
+# The route stage takes the trunk rule off at the top (ROUTE_TRUNK_RULE=0 in
+# mk/route.mk). With TRIAL_RULES=0 the trial takes every non-default rule
+# off, so that a tree database is judged as the top's route stage sees it
+# and as the trials of runs 031 and 032 were.
+if {![env_or TRIAL_RULES 1]} {
+  set ruled 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ruled
+    }
+  }
+  puts "Route trial: non-default rules taken off $ruled nets"
+}
+
 # The trial keeps going with overflow, since the overflow is what it measures.
 global_route -congestion_iterations $iterations \
   -congestion_report_file $trial_dir/congestion.rpt \

@@ -164,11 +164,13 @@ cts-top route-top final-top check-clock-layers-top:
 # floorplan before the clock tree. Nothing is stamped or written back.
 TRIAL_DB ?= $(PNR_DIR)/4_2_place.odb
 TRIAL_RESERVES ?=
+TRIAL_ITERATIONS ?= 0
+TRIAL_RULES ?= 1
 
 route-trial:
 	@test -f $(TRIAL_DB) || { echo "route-trial: no $(TRIAL_DB)"; exit 1; }
 	@mkdir -p $(PNR_DIR)/route_trial
-	TRIAL_DB=$(TRIAL_DB) TRIAL_RESERVES="$(TRIAL_RESERVES)" $(call run_openroad,flow/route_trial.tcl,$(PNR_DIR)/route_trial/route_trial.log)
+	TRIAL_DB=$(TRIAL_DB) TRIAL_RESERVES="$(TRIAL_RESERVES)" TRIAL_ITERATIONS=$(TRIAL_ITERATIONS) TRIAL_RULES=$(TRIAL_RULES) $(call run_openroad,flow/route_trial.tcl,$(PNR_DIR)/route_trial/route_trial.log)
 	@sed -n '/Final congestion report/,/Total/p' $(PNR_DIR)/route_trial/route_trial.log
 
 # ============================================================================
