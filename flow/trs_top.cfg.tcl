@@ -201,11 +201,3 @@ set clock_gate_part_um   20
 set clock_gate_leaf_size 8
 set clock_tree_buffer    BUFx24_ASAP7_75t_L
 set clock_leaf_buffer    BUFx12_ASAP7_75t_L
-
-# Each SRAM clock pin gets a buffer fed one level above the leaf buffers, as
-# in the slice. The kit's SRAM inputs need about 50 ps of hold, and with the
-# SRAMs clocked at the leaf level (396 to 416 ps against the registers' mean
-# of 392.9 ps) 450 SRAM inputs missed hold at FF before repair (run 032).
-# A level higher they come about 40 ps earlier, within the 50 ps that the
-# plan allows, and the paths into them give up as much setup.
-set clock_sram_buffer    BUFx24_ASAP7_75t_L
