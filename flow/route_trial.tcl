@@ -55,6 +55,25 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -digits 1
 
+# The flow leaves the scan enable free, so the top's scan inputs, 420 um from
+# the first slice, lead every setup report in the functional constraints,
+# while sign-off's functional mode holds the enable low. The worst path that
+# neither starts nor ends at a scan port is reported apart.
+set functional ""
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  set from [get_full_name [get_property $path startpoint]]
+  set to   [get_full_name [get_property $path endpoint]]
+  if {[regexp {scan_(in|out)} "$from $to"]} {
+    continue
+  }
+  set functional [format "%.1f ps from %s to %s" [get_property $path slack] $from $to]
+  break
+}
+if {$functional eq ""} {
+  set functional "not found among the 1,000 worst endpoints"
+}
+puts "Worst setup without the scan ports: $functional"
+
 # Congestion map for the picture: each marker's box and its use in percent of
 # its capacity (999 where the capacity is zero)
 set report [open $trial_dir/congestion.rpt r]
