@@ -15,6 +15,17 @@ set trial_dir    $build_dir/route_trial
 file mkdir $trial_dir
 
 load_design $trial_db
+
+# On a database with a built tree the port budgets count from the mean clock
+# arrival, as in the stages after the tree; read before it, the top's port
+# paths were timed from the ideal edge, about 390 ps early (run 033).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set ::clock_tree_built 1
+    puts "Route trial: the database has a clock tree, so clocks are propagated"
+    break
+  }
+}
 read_constraints $sdc_func $trial_dir/route_trial.sdc.log
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]

@@ -171,7 +171,8 @@ route-trial:
 	@test -f $(TRIAL_DB) || { echo "route-trial: no $(TRIAL_DB)"; exit 1; }
 	@mkdir -p $(PNR_DIR)/route_trial
 	TRIAL_DB=$(TRIAL_DB) TRIAL_RESERVES="$(TRIAL_RESERVES)" TRIAL_ITERATIONS=$(TRIAL_ITERATIONS) TRIAL_RULES=$(TRIAL_RULES) $(call run_openroad,flow/route_trial.tcl,$(PNR_DIR)/route_trial/route_trial.log)
-	@sed -n '/Final congestion report/,/Total/p' $(PNR_DIR)/route_trial/route_trial.log
+	@sed -n '/Final congestion report/,/^Total /p' $(PNR_DIR)/route_trial/route_trial.log
+	@grep '^Worst setup without' $(PNR_DIR)/route_trial/route_trial.log
 
 # ============================================================================
 # Picture of the final layout
