@@ -364,13 +364,35 @@ if {[llength $gate_nets] > 0 && [llength $slice_clock_pins] == 0} {
     odb::dbNet_destroy $output_net
   }
 
-  # The register tree's head is moved from the middle of the registers to
-  # the buffer at the pin, so that the southern branches no longer run to
-  # the middle and back (the latest ungated register came 50 um round).
+  # The register tree's head stands at the centre of its loads, the branch
+  # buffers of the south and north halves. The tree builder put it in the
+  # middle of the registers, from where the southern branches ran to the
+  # middle and back (the latest ungated register came 50 um round). Beside
+  # the buffer at the pin it drove a 75 um wire to the northern branch
+  # buffers, whose inputs then stood at 92 ps of transition on the extracted
+  # wires against 90 ps (run 030), and at 96.7 ps once the head was SLVT
+  # (run 032). At the centre each of its wires is about 22 um long, and the
+  # port net, which reaches the gate tree's northern branch buffers anyway,
+  # passes it on its way.
   foreach head [$block getInsts] {
     if {[string match clkbuf_regs_* [$head getName]]} {
-      lassign [$port_buffer getLocation] x y
-      $head setLocation [expr {$x + [[$port_buffer getMaster] getWidth]}] $y
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach iterm [[[$head findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        flow_fail "the register tree's head [$head getName] drives nothing"
+      }
+      $head setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+      puts [format "Clock tree: head %s at the centre of its %d loads (%.2f, %.2f) um" [$head getName] $loads \
+        [expr {$sum_x / $loads / double($dbu)}] [expr {$sum_y / $loads / double($dbu)}]]
     }
   }
 

@@ -192,7 +192,10 @@ dict for {name slew} [slew_violators] {
 }
 puts "Repair: $split_index wires split"
 
-# Drivers of the pins still over the limit to SLVT
+# Drivers of the pins still over the limit to SLVT. Clock buffers keep their
+# flavour: an SLVT head made the register tree's root wire slower at the aged
+# corner (92.2 to 96.7 ps, run 032), and any swap there moves a whole branch
+# against the hold repair made before it.
 set slew_swaps 0
 dict for {name slew} [slew_violators] {
   set pin [get_pins -quiet $name]
@@ -200,7 +203,7 @@ dict for {name slew} [slew_violators] {
     continue
   }
   set driver [net_driver_pin $pin]
-  if {$driver eq ""} {
+  if {$driver eq "" || [[$driver getNet] getSigType] eq "CLOCK"} {
     continue
   }
   set master [flavor_master [$driver getInst] SL]

@@ -93,7 +93,8 @@ if {$level eq "trs_slice"} {
     }
   }
   # Drivers of pins over the transition limit, which the route of the last
-  # repair's nets can leave a few ps over (run 032)
+  # repair's nets can leave a few ps over (run 032). Clock buffers keep their
+  # flavour, as in the last repair.
   set sharper {}
   sta::with_output_to_variable text {report_check_types -max_slew -violators -max_count 1000}
   foreach line [split $text "\n"] {
@@ -108,6 +109,9 @@ if {$level eq "trs_slice"} {
           set driver $other
         }
       }
+    }
+    if {[[$driver getNet] getSigType] eq "CLOCK"} {
+      continue
     }
     set inst [$driver getInst]
     set master [flavor_master $inst SL]
