@@ -396,6 +396,34 @@ if {[llength $gate_nets] > 0 && [llength $slice_clock_pins] == 0} {
     }
   }
 
+  # The buffer at the pin then drives the head and the gate tree's branch
+  # buffers, whose northern pair stands 70 um from the pin. On the extracted
+  # wires that net measured about 24 ohm/um at triple width, and its far
+  # inputs reached 100 ps at the aged corner (run 033). The buffer moves to its nearest
+  # load, so that the port's wire reaches only the first branch (a single
+  # buffer input) and the buffer's own wires run about 35 um each way at most.
+  # Driving loads spread over half the slice, the port's wire alone gave 97 ps;
+  # to one input over a third of the height it stays well under the limit.
+  lassign [$port_buffer getLocation] pin_x pin_y
+  set nearest ""
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [$iterm getInst]
+        set nearest_distance $distance
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    flow_fail "the buffer at the clock pin drives nothing"
+  }
+  lassign [$nearest getLocation] x y
+  $port_buffer setLocation $x $y
+  puts [format "Clock tree: %s beside %s at (%.2f, %.2f) um, %.1f um from the pin" [$port_buffer getName] \
+    [$nearest getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$nearest_distance / double($dbu)}]]
+
   # The tree builder can hang a gate on a branch buffer instead of a leaf
   # buffer. One gate of 778 sat a level higher than the rest, and its eight
   # registers came 30 ps before any other sink (pick_done at 166.7 ps, run
