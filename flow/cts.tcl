@@ -402,8 +402,10 @@ if {[llength $gate_nets] > 0 && [llength $slice_clock_pins] == 0} {
   # inputs reached 100 ps at the aged corner (run 033). The buffer moves to its nearest
   # load, so that the port's wire reaches only the first branch (a single
   # buffer input) and the buffer's own wires run about 35 um each way at most.
-  # Driving loads spread over half the slice, the port's wire alone gave 97 ps;
-  # to one input over a third of the height it stays well under the limit.
+  # Beside that load (39 um from the pin), the port's own wire, driven by the
+  # constraints' BUFx2, reached 89.9 ps and the buffer's far inputs 47 ps
+  # (run 033). Two thirds of the way there the two come about even (about 55
+  # and 60 ps by the same figures).
   lassign [$port_buffer getLocation] pin_x pin_y
   set nearest ""
   foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
@@ -420,9 +422,12 @@ if {[llength $gate_nets] > 0 && [llength $slice_clock_pins] == 0} {
     flow_fail "the buffer at the clock pin drives nothing"
   }
   lassign [$nearest getLocation] x y
+  set x [expr {round($pin_x + 2.0 * ($x - $pin_x) / 3.0)}]
+  set y [expr {round($pin_y + 2.0 * ($y - $pin_y) / 3.0)}]
   $port_buffer setLocation $x $y
-  puts [format "Clock tree: %s beside %s at (%.2f, %.2f) um, %.1f um from the pin" [$port_buffer getName] \
-    [$nearest getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$nearest_distance / double($dbu)}]]
+  puts [format "Clock tree: %s two thirds of the way to %s, at (%.2f, %.2f) um, %.1f um from the pin" [$port_buffer getName] \
+    [$nearest getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
 
   # The tree builder can hang a gate on a branch buffer instead of a leaf
   # buffer. One gate of 778 sat a level higher than the rest, and its eight
