@@ -364,15 +364,70 @@ if {[llength $gate_nets] > 0 && [llength $slice_clock_pins] == 0} {
     odb::dbNet_destroy $output_net
   }
 
-  # The register tree's head is moved from the middle of the registers to
-  # the buffer at the pin, so that the southern branches no longer run to
-  # the middle and back (the latest ungated register came 50 um round).
+  # The register tree's head stands at the centre of its loads, the branch
+  # buffers of the south and north halves. The tree builder put it in the
+  # middle of the registers, from where the southern branches ran to the
+  # middle and back (the latest ungated register came 50 um round). Beside
+  # the buffer at the pin it drove a 75 um wire to the northern branch
+  # buffers, whose inputs then stood at 92 ps of transition on the extracted
+  # wires against 90 ps (run 030), and at 96.7 ps once the head was SLVT
+  # (run 032). At the centre each of its wires is about 22 um long, and the
+  # port net, which reaches the gate tree's northern branch buffers anyway,
+  # passes it on its way.
   foreach head [$block getInsts] {
     if {[string match clkbuf_regs_* [$head getName]]} {
-      lassign [$port_buffer getLocation] x y
-      $head setLocation [expr {$x + [[$port_buffer getMaster] getWidth]}] $y
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach iterm [[[$head findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        flow_fail "the register tree's head [$head getName] drives nothing"
+      }
+      $head setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+      puts [format "Clock tree: head %s at the centre of its %d loads (%.2f, %.2f) um" [$head getName] $loads \
+        [expr {$sum_x / $loads / double($dbu)}] [expr {$sum_y / $loads / double($dbu)}]]
     }
   }
+
+  # The buffer at the pin then drives the head and the gate tree's branch
+  # buffers, whose northern pair stands 70 um from the pin. On the extracted
+  # wires that net measured about 24 ohm/um at triple width, and its far
+  # inputs reached 100 ps at the aged corner (run 033). The buffer moves to its nearest
+  # load, so that the port's wire reaches only the first branch (a single
+  # buffer input) and the buffer's own wires run about 35 um each way at most.
+  # Beside that load (39 um from the pin), the port's own wire, driven by the
+  # constraints' BUFx2, reached 89.9 ps and the buffer's far inputs 47 ps
+  # (run 033). Two thirds of the way there the two come about even (about 55
+  # and 60 ps by the same figures).
+  lassign [$port_buffer getLocation] pin_x pin_y
+  set nearest ""
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [$iterm getInst]
+        set nearest_distance $distance
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    flow_fail "the buffer at the clock pin drives nothing"
+  }
+  lassign [$nearest getLocation] x y
+  set x [expr {round($pin_x + 2.0 * ($x - $pin_x) / 3.0)}]
+  set y [expr {round($pin_y + 2.0 * ($y - $pin_y) / 3.0)}]
+  $port_buffer setLocation $x $y
+  puts [format "Clock tree: %s two thirds of the way to %s, at (%.2f, %.2f) um, %.1f um from the pin" [$port_buffer getName] \
+    [$nearest getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
 
   # The tree builder can hang a gate on a branch buffer instead of a leaf
   # buffer. One gate of 778 sat a level higher than the rest, and its eight
