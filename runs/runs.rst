@@ -67,6 +67,8 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 032    trs_top    e4854d3  clock tree    -294.1  -1,178    +0.1                       88,795 die
 032    trs_top    e4854d3  GR tree DB    -547.0  -63,551          17,832              88,795 die
 032    trs_top    032d0a3  GR scan DB    -507.4  -39,852          5,430               88,795 die
+033    trs_top    ab06b8c  clock tree    -293.2  -1,195    +0.8                       88,795 die
+033    trs_top    ab06b8c  GR tree DB    -679.6  -133,136         16,441              88,795 die
 =====  =========  =======  ============  ======  ========  =====  =========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -146,6 +148,11 @@ Run 032's slice rows are the final stage's extraction after the targeted last re
 run on it (area: sign-off's cell area). Its top rows are global routes as in run 031 (the scan database
 and the tree database with the scan order by tiles, then the scan database with the south pins kept out
 of the pair channels) and the tree stage after repair on placement's estimate.
+
+Run 033 rebuilt both levels on a new machine. Its top rows are the tree stage with the SRAM clocks fed
+a level above the leaves (since reverted) and the global route of that tree database with clocks
+propagated (ten iterations, the route stage's reserves, rules off); its worst setup without the scan
+ports is -298.9 ps. SLICE_ROWS_033
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
 by ``signoff run ... --record`` (run 032 for the slice, run 018 for the top); the check record compares later runs with it.

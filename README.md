@@ -183,6 +183,13 @@ Open, each listed in `signoff/pending` with its figure:
   Most of the tree stage's hold endpoints are port and SRAM inputs rather than register to register,
   and a separate tree for the south strip cut the tree's spread from 120 to 73 ps but added hold
   cells and clock transition misses, so it was not kept. The top was not routed.
+- Top, run 033: SRAM clock pins fed one level above the leaf buffers stood 30 to 92 um from their
+  buffers, and the tree stage inserted 4,333 hold and slew cells against 3,869, so that change was
+  reverted. Of the hold chains, 1,483 start at registers and 1,385 at ports or their buffers, whose
+  capturing fill registers are the tree's latest sinks (480.0 ps against a mean of about 393 ps). The
+  tree database's global route leaves 16,441 units; with clocks propagated its worst setup without the
+  scan ports is -298.9 ps on global-route wires against -4.3 ps on placement's estimate, and the nets of
+  repair and hold cells make most of the crossings in the two hot columns. The top was not routed.
 - The top's views (`make views-top`) need a routed top and have not been built from one.
 
 The slice's last sign-off run (run 032) gives SIGNOFF OPEN with 26 checks passing. Where `signoff` itself could not serve the design, a
