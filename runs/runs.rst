@@ -67,6 +67,7 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 032    trs_top    e4854d3  clock tree    -294.1  -1,178    +0.1                       88,795 die
 032    trs_top    e4854d3  GR tree DB    -547.0  -63,551          17,832              88,795 die
 032    trs_top    032d0a3  GR scan DB    -507.4  -39,852          5,430               88,795 die
+033    trs_slice  0466725  repair (GR)   +14.6   0         +7.5              0
 033    trs_top    ab06b8c  clock tree    -293.2  -1,195    +0.8                       88,795 die
 033    trs_top    ab06b8c  GR tree DB    -679.6  -133,136         16,441              88,795 die
 =====  =========  =======  ============  ======  ========  =====  =========  =======  ==============
@@ -152,7 +153,9 @@ of the pair channels) and the tree stage after repair on placement's estimate.
 Run 033 rebuilt both levels on a new machine. Its top rows are the tree stage with the SRAM clocks fed
 a level above the leaves (since reverted) and the global route of that tree database with clocks
 propagated (ten iterations, the route stage's reserves, rules off); its worst setup without the scan
-ports is -298.9 ps. SLICE_ROWS_033
+ports is -298.9 ps. Its slice row is the repair on routed wires of the slice with
+the new clock root, on global-route parasitics after its incremental route, with the router's count;
+its later stages did not finish in the run.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
 by ``signoff run ... --record`` (run 032 for the slice, run 018 for the top); the check record compares later runs with it.

@@ -26,7 +26,11 @@ and its clock tree was built (run 029), but its route trial still overflows by 4
 not routed again; its last routed layout and sign-off figures are run 018's. Run 032 replaced the
 slice's last repair with one that repairs only the pins that miss a limit and keeps every other wire:
 setup and hold now pass sign-off, and 4 transition pins stay open, two of them at the end of the
-register tree's root wire. Section "Status" lists what is open.
+register tree's root wire. Run 033 moved the tree's head and the buffer at the clock pin so that no
+root wire runs the slice's full height: the root pins read at most 63.2 ps on the routed slice, but
+that layout's last repairs did not finish, so it has no sign-off yet, and the slice's signed-off
+figures below are run 032's (commit ececc34), from the flow before that change. Section "Status"
+lists what is open.
 
 ## Targets and results
 
@@ -46,7 +50,7 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Setup slack at SS_aged after placement, slice | about -60 ps or better | +54.5 ps (ideal clocks) | run 027 |
 | Setup slack at SS_aged after placement, top | about -60 ps or better | -57.0 ps without the scan ports, -213.9 ps at the scan ports of the slices before the chains are stitched; after the tree's repair -278.0 ps at the slices' scan inputs (open) | run 030 (commit 7104b7b; run 029: +22.9 ps after global placement) |
 | Starting utilization of the outline | 52% | 52.0%, die 419.47 x 211.68 um (88,795 um2), slices 98.93 x 114.75 um | run 024 |
-| Clock insertion and skew, slice | 240 ps and 50 ps | 179.8 to 257.9 ps and 78.1 ps after the tree (open) | run 028 |
+| Clock insertion and skew, slice | 240 ps and 50 ps | 179.8 to 257.9 ps and 78.1 ps after the tree (open); 192.6 to 271.0 ps and 78.4 ps with the new clock root (commit 0466725) | runs 028 and 033 |
 | Clock insertion to the slice pins, top | 220 ps | 131.5 to 177.3 ps (met); the top's registers 328.0 to 448.1 ps, mean 392.9 ps, against the slices' 375.6 ps, latest in the south strip (open), placement estimate after the tree | run 032 (commit e4854d3; run 030: registers to 478.2 ps) |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
 | Setup and hold after routing, every mode and corner | met | slice: setup +14.2 ps, hold +3.3 ps by sign-off (met), 4 pins over the 90 ps transition at SS_aged, worst 96.7 ps at the register tree's root wire (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 032 (`signoff run`, commit ececc34), top run 018 (`signoff run`, commit a0d2708) |
@@ -160,6 +164,14 @@ Open, each listed in `signoff/pending` with its figure:
   at the end of the register tree's 75 um root wire, whose head the repair made SLVT), as do the
   tree's insertion of 179.8 to 257.9 ps and skew of 78.1 ps against 240 ps and 50 ps (run 028) and 518
   trunk shapes below M5 (run 030) (`runs/032_targeted_patch.rst`).
+- Slice, run 033 (commit 0466725, now in the flow): the register tree's head stands at the centre of
+  its branch buffers and the buffer at the clock pin two thirds of the way to its nearest load, and
+  clock drivers are kept out of the SLVT swaps. On the route stage's extraction no clock root pin
+  reads over 63.2 ps (run 032: 96.7 ps). Its repair on routed wires passed (setup +14.6 ps, hold
+  +7.5 ps on global-route parasitics, no router violation), but the detailed route of its repair on
+  extracted wires was still in its 16th pass at one violation when the run was closed, so that layout
+  has no final stage and no sign-off; the signed-off figures above stay run 032's
+  (`runs/033_clock_root.rst`).
 - Top: placed on the frozen outline with the relay registers in rows under their own slice and the
   line crossbar split by bit into rows above the data macros (run 029), and rebuilt on run 028's slice
   (run 030). The placed database's route trial leaves 373 units of overflow, but the tree stage and
