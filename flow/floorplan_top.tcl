@@ -641,13 +641,17 @@ foreach part $group_parts {
 # ------------------------------------------------------------------------------
 
 # Each half of the line crossbar is split by bit into as many parts as the
-# half has data macros, side by side in a stripe of rows above the macros, so
-# that its muxes spread over the half. Left to the placer, they piled up
-# above the inner macros of each half, where 516 to 525 of the banks' line
-# outputs crossed each cut of the band (run 027) and the route trial's
-# overflow gathered (run 029). The cone of each output bit is taken back to
-# the banks' line outputs and the select registers; drivers shared by many
-# bits (select buffers) stay free.
+# half has data macros, stacked as stripes of rows above the channel of the
+# half's inner macro pair. Each bit's four slice multiplexers then stand
+# between the inner pair's faces: at the band's busiest cuts, which cross the
+# inner macros, a bit crosses three times (two banks' line outputs from the
+# outer pair and the line to the slice on the far side) instead of up to five
+# with the parts side by side across the half, where those cuts carried 2,636
+# nets on 3,483 free tracks after the tree and the route trials' overflow
+# gathered over them (run 034). Left to the placer without rows, the
+# multiplexers piled up unevenly above the inner macros (run 027). The cone
+# of each output bit is taken back to the banks' line outputs and the select
+# registers; drivers shared by many bits (select buffers) stay free.
 proc crossbar_cone {net depth} {
   set cells {}
   foreach iterm [$net getITerms] {
@@ -709,20 +713,24 @@ foreach pair [lsort -integer -index 0 $crossbar_nets] {
 }
 
 set crossbar_y0 [expr {$macro_y + $data_height + $macro_halo}]
-foreach half {low high} x0 [list $core_x0 $strip_x0] x1 [list $strip_x1 $core_x1] {
-  set width [expr {$x1 - $x0}]
-  set height [expr {ceil([dict get $crossbar_area $half] / $crossbar_density / $width / $row_height) * $row_height}]
+set inner_channel_x [expr {([lindex $west_positions 2] + $data_width + [lindex $west_positions 3]) / 2.0}]
+foreach half {low high} x0 [list $core_x0 $strip_x0] x1 [list $strip_x1 $core_x1] \
+    centre [list $inner_channel_x [expr {$core_x0 + $core_x1 - $inner_channel_x}]] {
+  set width [expr {($x1 - $x0) / $banks}]
+  set height [expr {ceil([dict get $crossbar_area $half] / $crossbar_density / $width / $banks / $row_height) * $row_height}]
+  set part_x0 [snap [expr {$centre - $width / 2.0}] $core_x0 $site_width]
+  set part_x1 [snap [expr {$centre + $width / 2.0}] $core_x0 $site_width]
   for {set part 0} {$part < $banks} {incr part} {
     if {![dict exists $crossbar_parts "$half $part"]} {
       flow_fail "crossbar part $half $part has no cells"
     }
     set members [dict get $crossbar_parts "$half $part"]
-    set part_x0 [snap [expr {$x0 + $part * $width / $banks}] $core_x0 $site_width]
-    set part_x1 [snap [expr {$x0 + ($part + 1) * $width / $banks}] $core_x0 $site_width]
+    set part_y0 [expr {$crossbar_y0 + $part * $height}]
+    set part_y1 [expr {$part_y0 + $height}]
     set region_name crossbar_${half}_$part
     set region [odb::dbRegion_create $block $region_name]
-    odb::dbBox_create $region [expr {round($part_x0 * $dbu)}] [expr {round($crossbar_y0 * $dbu)}] \
-      [expr {round($part_x1 * $dbu)}] [expr {round(($crossbar_y0 + $height) * $dbu)}]
+    odb::dbBox_create $region [expr {round($part_x0 * $dbu)}] [expr {round($part_y0 * $dbu)}] \
+      [expr {round($part_x1 * $dbu)}] [expr {round($part_y1 * $dbu)}]
     set group [odb::dbGroup_create $region $region_name]
     set area 0.0
     foreach inst $members {
@@ -730,7 +738,7 @@ foreach half {low high} x0 [list $core_x0 $strip_x0] x1 [list $strip_x1 $core_x1
       set area [expr {$area + [area_of [$inst getMaster]]}]
     }
     puts [format "Groups: %s %d instances at %.2f %.2f %.2f %.2f um, %.0f%% of its rows" \
-      $region_name [llength $members] $part_x0 $crossbar_y0 $part_x1 [expr {$crossbar_y0 + $height}] \
+      $region_name [llength $members] $part_x0 $part_y0 $part_x1 $part_y1 \
       [expr {100.0 * $area / (($part_x1 - $part_x0) * $height)}]]
   }
 }
