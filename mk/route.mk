@@ -44,6 +44,15 @@ ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAI
 # with every wire routed again, broke the transition limit on 312 pins
 # (run 031).
 ECO_ENV_trs_slice       =
+
+# The slice's repair on extracted wires routes every wire again. On the tree
+# of run 033 its detailed router reached one violation by its 40th pass and
+# then stayed more than 55 minutes inside its 53rd (a stubborn-tiles pass)
+# without ending; the repair on routed wires before it had converged in 39
+# passes. The stage therefore stops after 52 passes, and the last repair's
+# incremental route, which reroutes the nets that it changes, takes up what
+# is left; the final stage's report counts any violation that remains.
+EXTRACTED_ENV_trs_slice = ECO_DRT_ITERATIONS=52
 FINAL_INPUT_trs_slice   = 5_5_patch
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(or $(FINAL_NEEDS_$(FINAL_INPUT)),route)
@@ -88,8 +97,8 @@ eco: route
 
 eco-extracted: eco
 	$(call stamped,repair on extracted parasitics $(LEVEL),$(PNR_DIR)/5_4_eco.stamp,\
-	    $(PNR_INPUTS) flow/eco_extracted.tcl $(PNR_DIR)/5_3_eco.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(ECO_ENV_$(LEVEL))),\
-	    $(ECO_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) $(call run_openroad,flow/eco_extracted.tcl,$(PNR_DIR)/5_4_eco.log))
+	    $(PNR_INPUTS) flow/eco_extracted.tcl $(PNR_DIR)/5_3_eco.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(ECO_ENV_$(LEVEL)) $(EXTRACTED_ENV_$(LEVEL))),\
+	    $(ECO_ENV_$(LEVEL)) $(EXTRACTED_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) $(call run_openroad,flow/eco_extracted.tcl,$(PNR_DIR)/5_4_eco.log))
 	@sed -n '/^Before repair/,$$p' $(PNR_DIR)/5_4_eco.rpt
 
 eco-patch: eco-extracted
