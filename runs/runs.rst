@@ -70,6 +70,16 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 033    trs_slice  0466725  repair (GR)   +14.6   0         +7.5              0
 033    trs_top    ab06b8c  clock tree    -293.2  -1,195    +0.8                       88,795 die
 033    trs_top    ab06b8c  GR tree DB    -679.6  -133,136         16,441              88,795 die
+034    trs_top    a8b7261  placement     -208.8  -3,174                               88,795 die
+034    trs_top    a8b7261  clock tree    -234.8  -1,021    +5.0                       88,795 die
+034    trs_top    a8b7261  GR tree DB    -403.9  -111,748         38,410              88,795 die
+034    trs_top    b4e40b8  placement     -180.3  -2,589                               88,795 die
+034    trs_top    b4e40b8  clock tree    -242.3  -763.3    +7.6                       88,795 die
+034    trs_top    b4e40b8  GR tree DB    -362.0  -47,876          7,319               88,795 die
+034    trs_top    238220d  placement     -193.7  -3,245                               88,795 die
+034    trs_top    238220d  clock tree    -311.8  -11,331   -28.5                      88,795 die
+034    trs_top    238220d  GR tree DB    -820.0  -460,938         47,049              88,795 die
+034    trs_slice  2e8d190  sign-off      +11.9   0         +5.3   0          17       5,257
 =====  =========  =======  ============  ======  ========  =====  =========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -157,5 +167,13 @@ ports is -298.9 ps. Its slice row is the repair on routed wires of the slice wit
 the new clock root, on global-route parasitics after its incremental route, with the router's count;
 its later stages did not finish in the run.
 
+Run 034 rebuilt the top on the slice views of run 033's clock root, first with the crossbar's parts
+side by side across each half (the flow of commit a8b7261) and then stacked over each half's inner
+macro pair (commit b4e40b8), and then with the parts at a third of their rows (branch commit 238220d, not
+merged); each has its placement, tree stage and the tree database's global route
+(as in run 033). Its slice row is the sign-off of run 033's clock root after the capped repair on
+extracted wires and the committed last repair; its DRC column counts the routing check's M5 spacing
+markers.
+
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
-by ``signoff run ... --record`` (run 032 for the slice, run 018 for the top); the check record compares later runs with it.
+by ``signoff run ... --record`` (run 032 for the slice, run 018 for the top; run 034's slice sign-off wrote it and was then restored); the check record compares later runs with it.

@@ -28,9 +28,13 @@ slice's last repair with one that repairs only the pins that miss a limit and ke
 setup and hold now pass sign-off, and 4 transition pins stay open, two of them at the end of the
 register tree's root wire. Run 033 moved the tree's head and the buffer at the clock pin so that no
 root wire runs the slice's full height: the root pins read at most 63.2 ps on the routed slice, but
-that layout's last repairs did not finish, so it has no sign-off yet, and the slice's signed-off
-figures below are run 032's (commit ececc34), from the flow before that change. Section "Status"
-lists what is open.
+that layout's last repairs did not finish. Run 034 took it through sign-off: no clock pin misses any
+more, but its repair on extracted wires left delay cells that cannot drive their wires, so 128 pins
+miss the transition limit and 17 spacing markers fail the routing check (SIGNOFF FAIL). The slice's
+signed-off figures below therefore stay run 032's (commit ececc34), from the flow before that change.
+Run 034 also found that the top's route trials overflowed where the band's cuts cross the data macros,
+and stacked the line crossbar over each half's inner macro pair: the tree database's route trial fell
+from 38,410 to 7,319 units of overflow. Section "Status" lists what is open.
 
 ## Targets and results
 
@@ -50,10 +54,10 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Setup slack at SS_aged after placement, slice | about -60 ps or better | +54.5 ps (ideal clocks) | run 027 |
 | Setup slack at SS_aged after placement, top | about -60 ps or better | -57.0 ps without the scan ports, -213.9 ps at the scan ports of the slices before the chains are stitched; after the tree's repair -278.0 ps at the slices' scan inputs (open) | run 030 (commit 7104b7b; run 029: +22.9 ps after global placement) |
 | Starting utilization of the outline | 52% | 52.0%, die 419.47 x 211.68 um (88,795 um2), slices 98.93 x 114.75 um | run 024 |
-| Clock insertion and skew, slice | 240 ps and 50 ps | 179.8 to 257.9 ps and 78.1 ps after the tree (open); 192.6 to 271.0 ps and 78.4 ps with the new clock root (commit 0466725) | runs 028 and 033 |
+| Clock insertion and skew, slice | 240 ps and 50 ps | 179.8 to 257.9 ps and 78.1 ps after the tree (open); 192.6 to 271.0 ps and 78.4 ps with the new clock root (commit 0466725); on its routed layout the sign-off's clocks check reads 246.5 ps and 59.6 ps (commit 2e8d190) | runs 028, 033 and 034 |
 | Clock insertion to the slice pins, top | 220 ps | 131.5 to 177.3 ps (met); the top's registers 328.0 to 448.1 ps, mean 392.9 ps, against the slices' 375.6 ps, latest in the south strip (open), placement estimate after the tree | run 032 (commit e4854d3; run 030: registers to 478.2 ps) |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
-| Setup and hold after routing, every mode and corner | met | slice: setup +14.2 ps, hold +3.3 ps by sign-off (met), 4 pins over the 90 ps transition at SS_aged, worst 96.7 ps at the register tree's root wire (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 032 (`signoff run`, commit ececc34), top run 018 (`signoff run`, commit a0d2708) |
+| Setup and hold after routing, every mode and corner | met | slice: setup +14.2 ps, hold +3.3 ps by sign-off (met), 4 pins over the 90 ps transition at SS_aged, worst 96.7 ps at the register tree's root wire (open); the present flow's slice: setup +11.9 ps, hold +5.3 ps, 128 pins over 90 ps (worst 171.5 ps, run 034, commit 2e8d190); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 032 (`signoff run`, commit ececc34), top run 018 (`signoff run`, commit a0d2708) |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice: met on both rails (run 028); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 027, top run 018 |
 | SLVT share of cells | at most 32% | 0.9% slice, 3.3% top, 1.8% in all | `make check-slvt` on the routed run 017 slice and run 018 top |
 | Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 524 shapes below M5 (open, run 028; 117 in run 027); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 027, top run 018 |
@@ -147,7 +151,7 @@ registers (run 026); the outline is fixed at 419.47 x 211.68 um (run 024). Close
   mended grid (run 025), routed to GDS with no router violation and run through `signoff run`: every
   check but electrical passes, setup and hold among them (run 032);
 - the top's band placed by design: relay registers in rows under their own slice, the line crossbar
-  split by bit into rows above the data macros, scan twins that keep their placement group, a scan
+  split by bit into rows stacked over each half's inner macro pair (run 034), scan twins that keep their placement group, a scan
   order that starts from the start pin's side, and a tree whose slice pins are reached in 161 ps on
   average (run 029);
 - the shared flow procedures, a placement check that removes an earlier report in every stage, and the
@@ -170,8 +174,16 @@ Open, each listed in `signoff/pending` with its figure:
   reads over 63.2 ps (run 032: 96.7 ps). Its repair on routed wires passed (setup +14.6 ps, hold
   +7.5 ps on global-route parasitics, no router violation), but the detailed route of its repair on
   extracted wires was still in its 16th pass at one violation when the run was closed, so that layout
-  has no final stage and no sign-off; the signed-off figures above stay run 032's
-  (`runs/033_clock_root.rst`).
+  had no final stage in that run (`runs/033_clock_root.rst`).
+- Slice, run 034 (commit 2e8d190, the present flow): with the repair on extracted wires capped at 52
+  router passes the layout reached sign-off. Setup (+11.9 ps), hold (+5.3 ps), IR drop (0.44%) and the
+  clocks check (latency 246.5 ps, skew 59.6 ps) pass and no clock pin misses, but the repair on
+  extracted wires left 280 slow pins, most at delay cells placed 29 to 43 um from their loads behind
+  the `lret_line` inputs. The last repair's buffer halfway along each wire left 128 pins over 90 ps
+  (worst 171.5 ps), a buffer beside the delay cell or the delay cell moved to its load did not route,
+  and the routing check finds 17 M5 spacing markers beside the clock port buffer's wide net: SIGNOFF
+  FAIL with 25 checks passing. The signed-off figures above stay run 032's
+  (`runs/034_band_cuts.rst`).
 - Top: placed on the frozen outline with the relay registers in rows under their own slice and the
   line crossbar split by bit into rows above the data macros (run 029), and rebuilt on run 028's slice
   (run 030). The placed database's route trial leaves 373 units of overflow, but the tree stage and
@@ -202,6 +214,15 @@ Open, each listed in `signoff/pending` with its figure:
   tree database's global route leaves 16,441 units; with clocks propagated its worst setup without the
   scan ports is -298.9 ps on global-route wires against -4.3 ps on placement's estimate, and the nets of
   repair and hold cells make most of the crossings in the two hot columns. The top was not routed.
+- Top, run 034: the cuts of the band that cross a data macro keep 3,483 free tracks, and after the
+  tree 2,636 nets crossed the busiest (x = 112 um), most of them the crossbar's lines to the relay
+  registers and the banks' line outputs. With the crossbar's parts stacked over the channel of each
+  half's inner macro pair (commit b4e40b8) a bit crosses that cut three times instead of up to five:
+  the placed cut use fell from 71.1% to 62.0% and the tree database's route trial from 38,410 to 7,319
+  units (both on the same slice views). The rest lies along the macro row's top edge and in the
+  crossbar's rows, among the global placement's 16,958 repair buffers. The worst path without the scan
+  ports (-362.0 ps on global-route wires) is the output `bt0_dsp_valid`, whose port buffer stands
+  127 um south of its port, since the top has no rows north of the slices. The top was not routed.
 - The top's views (`make views-top`) need a routed top and have not been built from one.
 
 The slice's last sign-off run (run 032) gives SIGNOFF OPEN with 26 checks passing. Where `signoff` itself could not serve the design, a
