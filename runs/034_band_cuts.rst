@@ -181,6 +181,14 @@ The global placement spread the rest of the band differently around the taller p
 cut rose above its placed value of the baseline. Neither change was kept; the direct north outputs were
 not judged apart from the density, so that fix remains open with the path it is meant for.
 
+A fourth try on the slice moved each new delay cell of the repair on extracted wires beside its load
+before that stage's legalization, where its full route could absorb it (branch commit b6b670b, not
+merged). It moved one cell: all the others already stood within 10 um of their loads, so the distances
+of 29 to 43 um come from the legalization in the crowded rows at the south pins, and from loads that
+were resized and moved there too (``hold15330`` moved from x = 73.8 to 89.2 um). The route after that
+repair still left 279 slow pins, and the last repair's route stopped at DRT-1231 with 867 violations,
+so the run was stopped before its final stage.
+
 What was not done
 =================
 
