@@ -74,7 +74,9 @@ clean-kit:
 # Synthesis
 # ============================================================================
 
-SYNTH_INPUTS  = flow/synth.tcl $(RTL_SOURCES) $(KIT_DIR)/kit.stamp
+# Each level hashes only the RTL files that its design file lists.
+SYNTH_SOURCES = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(LEVEL).json)
+SYNTH_INPUTS  = flow/synth.tcl designs/$(LEVEL).json $(SYNTH_SOURCES) $(KIT_DIR)/kit.stamp
 
 synth: kit
 	$(call stamped,synth $(LEVEL),$(BUILD)/$(LEVEL)/1_synth.stamp,$(SYNTH_INPUTS),$(LEVEL) $(ABC_DELAY),\

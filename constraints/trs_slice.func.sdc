@@ -43,7 +43,9 @@ if {!([info exists ::timing_model_views] && $::timing_model_views)} {
 set_load 5 [all_outputs]
 
 set_max_transition 90 [current_design]
-set_max_transition -clock_path 60 [all_clocks]
+
+# The timer ignores -clock_path, so the 60 ps limit on the clock nets is held
+# by the flow's clock repair and judged by make check-clock-transition.
 
 # ============================================================================
 # Derates

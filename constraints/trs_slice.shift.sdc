@@ -22,8 +22,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ============================================================================
 
-# Every flop shifts from its scan input while the scan enable is high.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop shifts from its scan input. The value is held on the scan
+# flops' enable pins rather than on the port, because the
+# timer passes no clock edge through a clock gate whose test enable is held
+# high, which would leave every gated flop untimed.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables] > 0} {
+    set_case_analysis 1 $scan_enables
+}
 
 # ============================================================================
 # Drive, load and limits
@@ -42,7 +48,9 @@ if {!([info exists ::timing_model_views] && $::timing_model_views)} {
 set_load 5 [all_outputs]
 
 set_max_transition 90 [current_design]
-set_max_transition -clock_path 60 [all_clocks]
+
+# The timer ignores -clock_path, so the 60 ps limit on the clock nets is held
+# by the flow's clock repair and judged by make check-clock-transition.
 
 # ============================================================================
 # Derates
@@ -66,8 +74,9 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} {
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
-# Every port gets the top's shift budget of 4 ns.
-set shift_inputs  [get_ports -filter "direction == input" {bt_* lret_* rin_* rout_* req_* wake_* bank_space* spec_enable prefetch_flush phase* core_rst_n scan_in*}]
+# Every port gets the top's shift budget of 4 ns. The scan enable reaches the
+# clock gates' test enables as data.
+set shift_inputs  [get_ports -filter "direction == input" {bt_* lret_* rin_* rout_* req_* wake_* bank_space* spec_enable prefetch_flush phase* core_rst_n scan_in* scan_en}]
 set shift_outputs [all_outputs]
 set_input_delay  {*}$core_outside -max 4000 $shift_inputs
 set_input_delay  {*}$core_outside -min 0    $shift_inputs

@@ -36,7 +36,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 set_max_transition 90 [current_design]
-set_max_transition -clock_path 60 [all_clocks]
+
+# The timer ignores -clock_path, so the 60 ps limit on the clock nets is held
+# by the flow's clock repair and judged by make check-clock-transition.
 
 # ============================================================================
 # Derates

@@ -24,8 +24,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ============================================================================
 
-# Every flop shifts from its scan input while the scan enable is high.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop shifts from its scan input. The value is held on the scan
+# flops' enable pins and on the slices' scan enables rather than on the port,
+# because the timer passes no clock edge through a clock gate whose test
+# enable is held high, which would leave every gated flop untimed.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+lappend scan_enables {*}[get_pins -quiet u_slice*/scan_en]
+if {[llength $scan_enables] > 0} {
+    set_case_analysis 1 $scan_enables
+}
 
 # ============================================================================
 # Drive, load and limits
@@ -35,7 +42,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 set_max_transition 90 [current_design]
-set_max_transition -clock_path 60 [all_clocks]
+
+# The timer ignores -clock_path, so the 60 ps limit on the clock nets is held
+# by the flow's clock repair and judged by make check-clock-transition.
 
 # ============================================================================
 # Derates
@@ -61,7 +70,7 @@ set core_outside [at_mean_arrival core_clk]
 set csr_outside  [at_mean_arrival csr_clk]
 
 set core_inputs [get_ports -filter "direction == input" {bt* ray_* mem_*}]
-set core_inputs [concat $core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]]
+set core_inputs [concat $core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en}]]
 set core_outputs [get_ports -filter "direction == output" {bt* ray_* mem_*}]
 set core_outputs [concat $core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]]
 set_input_delay  {*}$core_outside -max 4000 $core_inputs

@@ -50,13 +50,12 @@ foreach macro [lsort -unique [concat $macros(trs_slice) $macros(trs_top)]] {
 # RTL
 # ============================================================================
 
-# The package goes first. Macro models under rtl/macros are for simulation.
-set sources rtl/trs_pkg.sv
-foreach file [lsort [glob rtl/*.sv]] {
-    if {$file ne "rtl/trs_pkg.sv"} {
-        lappend sources $file
-    }
-}
+# The level's own file list, package first. Macro models under rtl/macros are
+# for simulation.
+package require json
+set design_file [open designs/$level.json]
+set sources [dict get [json::json2dict [read $design_file]] files]
+close $design_file
 
 # At the top the slice is a hardened block, read as a black box with the
 # ports of its RTL.
