@@ -278,6 +278,8 @@ set sram_clock_buffer [expr {[info exists clock_sram_buffer] ? $clock_sram_buffe
 # leaf buffer and drives the wire to the pin. At the pin, its wire slowed the
 # whole input net, and beside the input net's driver it drove 40 um to the
 # state regfile (52 ps behind).
+set sram_leaf_reach_um 20.0
+set clock_leaf_master [expr {[info exists clock_leaf_buffer] ? $clock_leaf_buffer : "BUFx12_ASAP7_75t_L"}]
 set sram_index 0
 foreach {pin old_net} $macro_clock_pins {
   set inst [$pin getInst]
@@ -313,9 +315,21 @@ foreach {pin old_net} $macro_clock_pins {
       lassign [$upper getLocation] pin_x pin_y
     }
   }
-  add_clock_buffer clkbuf_sram_$sram_index $sram_clock_buffer $parent [list $pin] $pin_x $pin_y
+  set sram_buffer [add_clock_buffer clkbuf_sram_$sram_index $sram_clock_buffer $parent [list $pin] $pin_x $pin_y]
   puts [format "Clock tree: %s/%s clocked from %s, beside %s" [$inst getName] [[$pin getMTerm] getName] \
     [$parent getName] [[driver_of $best] getName]]
+
+  # A pin far from that buffer gets a leaf buffer of its own at the macro.
+  # The regfile clock pins (25 fF) read 61 and 87 ps at the end of 48 um of
+  # wire against the 60 ps limit on clock nets (run 035).
+  lassign [$pin getAvgXY] found macro_pin_x macro_pin_y
+  set reach [expr {abs($macro_pin_x - $pin_x) + abs($macro_pin_y - $pin_y)}]
+  if {$reach > $sram_leaf_reach_um * $dbu} {
+    set sram_net [[$sram_buffer findITerm Y] getNet]
+    add_clock_buffer clkbuf_sram_${sram_index}_leaf $clock_leaf_master $sram_net [list $pin] $macro_pin_x $macro_pin_y
+    puts [format "Clock tree: %s/%s gets a leaf buffer, %.1f um from its SRAM buffer" [$inst getName] \
+      [[$pin getMTerm] getName] [expr {double($reach) / $dbu}]]
+  }
   incr sram_index
 }
 
