@@ -108,20 +108,68 @@ set_dont_use $delay_cells
 repair_design -slew_margin 20 -cap_margin 10
 
 # Only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+proc legalize_new_cells {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
   }
+  detailed_placement -max_displacement {30 30}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
-detailed_placement -max_displacement {30 30}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+legalize_new_cells $cells_before
+
+# The legalizer put delay cells 29 to 43 um from their loads in the full
+# rows at the south pins, and a delay cell breaks the transition limit at
+# about 5 fF (280 slow pins on run 034's route). The resizer does not see
+# those moves, so a new delay cell whose net spans more than 10 um after
+# legalization drives a buffer beside it, which drives the wire.
+set wire_buffer [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+set wire_buffer_index 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= 10.0 || [llength $loads] == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $wire_buffer -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_wire_$wire_buffer_index -net_name eco_wire_net_$wire_buffer_index
+  incr wire_buffer_index
 }
+if {$wire_buffer_index > 0} {
+  legalize_new_cells $cells_before
+}
+set channel [open $report a]
+puts $channel "Delay cells that drive a buffer after legalization: $wire_buffer_index"
+close $channel
 check_legal_placement $build_dir/5_4_eco.check_placement.rpt
 global_connect
 
