@@ -240,18 +240,21 @@ A ray is accepted at each transfer on the ray-in link. The source must hold
 ``ray_in_valid`` and the ray-in fields stable from the cycle it raises
 ``ray_in_valid`` until the transfer. ``ray_in_ready`` comes from a flop. It is
 low while the core is in reset, while an invalidation is running and while the
-block has no room, and it can stay low for any number of cycles. Each accepted
-ray leaves once on the ray-out link. The block does not check that ray
-identifiers are unique, so a source should not reuse an identifier while that
-ray is in flight.
+block has no room, and it can stay low for any number of cycles. The ray-in
+register holds one ray beyond the 256 slots, and a finished ray in the ray-out
+register no longer holds its slot. Each accepted ray leaves once on the ray-out
+link. The block does not check that ray identifiers are unique, so a source
+should not reuse an identifier while that ray is in flight.
 
 The block chooses the slot of each ray freely. It sends the rays to the slices
 in turn, in the order 0, 1, 2, 3, 0, and passes over a slice that has no free
-slot or is still storing its previous ray. In a block with free slots in every
-slice, rays offered back to back therefore go to consecutive slices. A
-testbench can recognise the first dispatch of a ray by its ray word, its root
-line and depth 0, and then follow the ray by slice and tag, since a slot
-holds one ray from its first dispatch until it leaves.
+slot or is still storing its previous ray. After a core reset slice 0 takes the
+first ray, and each later ray goes to the first slice after the last one served
+that can take it. In a block with free slots in every slice, rays offered back
+to back therefore go to consecutive slices. A testbench can recognise the first
+dispatch of a ray by its ray word, its root line and depth 0, and then follow
+the ray by slice and tag, since a slot holds one ray from its first dispatch
+until it leaves.
 
 5.2 Ray out
 -----------
@@ -304,7 +307,7 @@ Case                                                             Latency
 Hit, the request meets an empty request queue                    10 cycles
 Hit, the request waits one cycle in its queue                    11 cycles
 Second hit of one slice for one bank, result one cycle later     13 cycles
-Hit after one lost arbitration, request from an empty queue      15 to 17 cycles
+Hit after one lost arbitration, request from an empty queue      14 to 17 cycles
 Hit after one lost arbitration, request from its queue           15 to 18 cycles
 Hit after a RETRY answer                                         18 cycles
 ===============================================================  ===============
@@ -354,9 +357,10 @@ The register port uses a four-phase handshake on ``csr_clk``:
 4. The block drops ``csr_ack``. The initiator may start the next access once
    it sees ``csr_ack`` low.
 
-``core_clk`` must run at least three times as fast as ``csr_clk``. A slower
-core clock can leave the acknowledge of an abandoned access in flight after a
-register port reset, where it would acknowledge the next access early.
+``csr_clk`` may stop while ``csr_req`` and ``csr_ack`` are low. ``core_clk``
+must run at least three times as fast as ``csr_clk``. A slower core clock can
+leave the acknowledge of an abandoned access in flight after a register port
+reset, where it would acknowledge the next access early.
 ``csr_ack`` rises within 8 ``csr_clk`` cycles after ``csr_req`` rises, and falls
 within 8 cycles after ``csr_req`` falls, as long as the core is out of reset
 and ``core_clk`` runs. ``csr_rdata`` holds the read value while ``csr_ack`` is
@@ -406,7 +410,7 @@ Register     Bits    Field              Reset  Meaning
 CTRL         [0]     SPEC_EN            1      Speculative prefetch of far children enabled
 CTRL         [1]     INVALIDATE         0      Writing 1 starts an invalidation of the node cache. Reads 0
 CTRL         [2]     CLEAR_COUNTERS     0      Writing 1 clears all counters. Reads 0
-STATUS       [0]     IDLE               1      No slice busy, cache empty, ray-in and ray-out registers empty
+STATUS       [0]     IDLE               1      1 only when no ray is inside the block (every ray accepted on the ray-in link has left on the ray-out link) and the cache is empty (no line request, miss, fill or fill credit in flight)
 STATUS       [1]     INVAL_BUSY         0      An invalidation is running
 STATUS       [2]     INTAKE_OPEN        1      Ray intake is open
 PF_SHARE     [7:0]   SHARE              32     Allowed share, in 1/256 of the memory requests of a window
@@ -414,16 +418,32 @@ PF_WINDOW    [15:0]  WINDOW             1024   Window length in core cycles. Val
 THROTTLED    [3:0]   THROTTLED          0      Bit s is set while slice s is throttled
 ===========  ======  =================  =====  ==================================================================
 
+The top counts the rays inside the block as ray-in transfers less ray-out
+transfers.
+
 Each counter is 32 bits wide, counts one per event, wraps, and is 0 after a
-core reset. ``DISPATCHES[s]`` counts ``btN_dsp_valid`` pulses of slice s.
-``RAYS_DONE[s]`` counts rays when the top takes them from slice s, so at a time
-when STATUS.IDLE is 1 the sum of the four equals the number of ray-out transfers
-since the last reset or clear. ``PF_ISSUED[s]`` counts the requests issued for
-prefetch-class lines of slice s, when each enters the memory request register,
-which holds it until its transfer. ``PF_UNUSED[s]`` counts lines of slice s
-that an install evicts while they are still marked as prefetched. Lines
-dropped by an invalidation or a reset are not counted. A demand read answered
-full counts again when the ray reads the bank once more.
+core reset. The edge at which each counter changes is given below, from its
+event or from the port event that shows it, so that a read during traffic can
+be checked. While STATUS.IDLE is 1 every counter is exact, and the sum of the
+four ``RAYS_DONE`` counters equals the number of ray-out transfers since the
+last reset or clear.
+
+=================  ==========================================================  ===========================================================================================
+Counter            Event                                                       Counted at
+=================  ==========================================================  ===========================================================================================
+DISPATCHES[s]      A ``btN_dsp_valid`` pulse of slice s                        The second edge after the edge that loads the dispatch register
+RAYS_DONE[s]       A ray of slice s taken into the ray-out register            The edge after the edge that loads the ray-out register
+PF_ISSUED[s]       A prefetch-class line of slice s issued (section 7.3)       Two edges after it is issued, and at most one edge after the edge that loads it into ``mem_req_addr``
+PF_UNUSED[s]       An install that evicts a line of slice s still marked as    With the install in ``BANK_INSTALLS``
+                   prefetched
+BANK_HITS[b]       A demand or woken read of bank b answered hit               The edge that loads the dispatch register with its line, three edges after its ``req_grant`` is loaded
+BANK_MISSES[b]     A demand read of bank b answered parked or full             Three edges after its ``req_grant`` is loaded, and no later than the edge that loads ``mem_req_addr`` with a line that it allocates
+BANK_INSTALLS[b]   A fill installed in bank b                                  At least five edges after the edge that samples its ``mem_fill_valid``, and no later than the edge that raises the ``mem_fill_credit`` pulse that returns its fill entry
+=================  ==========================================================  ===========================================================================================
+
+Lines dropped by an invalidation or a reset are not counted in
+``PF_UNUSED``. A demand read answered full counts again when the ray reads the
+bank once more.
 
 6.3 Throttle
 ------------
@@ -455,8 +475,8 @@ Write               Effect
 SPEC_EN to 0        No new prefetch enters a queue, and queued probes allocate no line. Prefetch-class lines already allocated can still be requested, at most 7 per bank
 SPEC_EN to 1        Prefetches are queued again from the next push, unless the slice is throttled
 INVALIDATE          Acknowledged at once, without waiting for the invalidation (section 7.4). Ignored while INVAL_BUSY is 1
-CLEAR_COUNTERS      All counters are cleared in one cycle. An event in that cycle is not counted
-PF_SHARE            Used from the end of the window in progress
+CLEAR_COUNTERS      All counters are cleared in one cycle. An event due to be counted at the edge that ends that cycle is lost
+PF_SHARE            The window in progress keeps its old share, and the new share applies from the next window
 PF_WINDOW           The window in progress keeps its old length, and the new length applies from the next window
 ==================  ==========================================================================================
 
@@ -545,7 +565,10 @@ No request is lost, and traffic resumes when ``mem_req_ready`` rises.
 
 A ray answered full reads its bank again only after the bank has a free miss
 entry and room in its miss queue. While a bank stays full, each ray that it
-refuses therefore adds exactly one to ``BANK_MISSES``.
+refuses therefore adds exactly one to ``BANK_MISSES``. The ray holds no
+reserved room, so other reads can take the room before it reaches the bank,
+and it can be answered full again any number of times. The wait of a ray for
+its next dispatch therefore has no bound.
 
 The lines of a bank are requested in round-robin order of its miss entries,
 so their order is free in general. After a core reset and until a bank
@@ -622,11 +645,20 @@ csr_ack             Does not rise for an access whose ``csr_req`` rises during t
 ``ray_in_ready`` rises within 8 core cycles after ``core_rst_n`` rises. A ray
 offered from the first core cycle after the reset is held by the source until
 that edge and is then processed normally. Its root line misses, whatever the
-tag macros hold. A register access that is pending across a core reset is
-performed after the reset ends. It may be performed a second time if it had
-already been performed before the reset, which is harmless, since each write
-leaves the same state when repeated, and the read returns the value after the
-reset.
+tag macros hold.
+
+The register port performs every access with the command that the initiator
+holds for it, and each rise of ``csr_ack`` belongs to the access in progress,
+for a core reset at any cycle of an access and at any ratio of ``core_clk`` to
+``csr_clk`` from 3. ``csr_ack`` falls only after ``csr_req`` has fallen, also
+across a core reset. An access that is pending across a core reset is
+performed once before the reset and acknowledged, possibly during the reset or
+just after it, or its request is seen again after the reset and it is
+performed once then. Both can happen to one access when the reset follows its
+first performance closely. A read acknowledged during the reset or just after
+it can return the value from before the reset, which section 6.4 allows. A
+write performed only before the reset is undone by it, like every other
+register value. No access is performed with the command of another access.
 
 8.2 Register port reset alone
 -----------------------------
