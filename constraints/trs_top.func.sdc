@@ -87,9 +87,10 @@ set_input_delay  {*}$core_outside -min 0   $mem_inputs
 set_output_delay {*}$core_outside -max 590 $mem_outputs
 set_output_delay {*}$core_outside -min 0   $mem_outputs
 
-# Scan chains 0 to 7, east edge. The ports carry no function with the scan
-# enable low, and a chain's lockup latch launches on the falling edge, so
-# they get 30% of the cycle rather than the registered half.
+# Scan chains 0 to 7, east edge. Each scan_in feeds u_slice0's scan input and
+# each scan_out leaves the top's own chain segment. The ports carry no
+# function with the scan enable low, so they get the slices' scan share of
+# 30% of the cycle rather than the registered half.
 set scan_budget [expr {round(0.30 * $core_period)}]
 set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

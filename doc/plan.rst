@@ -216,10 +216,11 @@ rules below to a result for a ray of depth d.
    entry distance, and child 0 first on a tie. Each one records a hit (hit
    flag set, distance and leaf taken from the child) when no hit is recorded
    yet or its distance is smaller than the recorded one.
-2. When both inner children are hit, the near one is visited and the far one
-   is pushed. When one inner child is hit, it is visited. Inner children are
-   not pruned against a distance recorded from a leaf in the same result,
-   because the next dispatch carries that distance as its tmax anyway.
+2. When both inner children are hit, the near one, child 0 on a tie, is
+   visited and the far one is pushed. When one inner child is hit, it is
+   visited. Inner children are not pruned against a distance recorded from a
+   leaf in the same result, because the next dispatch carries that distance
+   as its tmax anyway.
 3. When no inner child is hit and d > 0, entry d-1 is popped, d falls by one,
    and the popped pointer is visited. When d = 0 the ray is done with status 0.
 4. A push also sends the far child's pointer to the slice's prefetch queue,
@@ -287,7 +288,7 @@ Case                                                            Dispatch edge
 Hit through the bypass (near child, pop or single child)        10
 Hit through a queue, request register taken at edge 5           11
 Second hit for the same bank, result one edge after the first   13
-One lost arbitration, through the bypass                        15 to 17
+One lost arbitration, through the bypass                        14 to 17
 One lost arbitration, through a queue                           15 to 18
 Answered RETRY, then a hit                                      18
 ==============================================================  ===============
@@ -757,8 +758,9 @@ A core reset alone drops all rays, requests and fills, clears the valid bits,
 miss entries and queues, and returns the registers and counters to their reset
 values. The box test, memory and the ray source and sink are reset with it.
 After it, the fill link returns its six credits and intake opens. The register
-port keeps running, and an access pending across the reset is performed once
-the core is out of reset.
+port keeps running, and an access pending across the reset is performed with
+its own command before the reset, after it or both (interface specification,
+section 8.1).
 
 A register port reset alone abandons the access in progress. The core side
 completes it or drops it and returns to idle, and the registers keep their
@@ -1197,11 +1199,11 @@ shift  10 ns       10 ns             1         4 ns in and out on every port
 =====  ==========  ================  ========  ================================
 
 Full scan uses ``SDFHx*`` cells in nine chains at the top. Chains 0 to 7 each
-run through a segment of the top's ``core_clk`` flops and then through slices 0
-to 3 in order, entering each slice on its west edge and leaving it on its east
-edge. Each slice ``scan_out`` has a lockup latch (``DLLx*``, open while the clock
-is low), because the hop between two placements sees the skew of two tree
-branches. Chain 8 holds the ``csr_clk`` flops, so no chain crosses a clock
+enter slice 0 from ``scan_in``, run through slices 0 to 3 in order, entering
+each slice on its west edge and leaving it on its east edge, and then through a
+segment of the top's own ``core_clk`` flops to ``scan_out``. Each slice
+``scan_out`` has a lockup latch (``DLLx*``, open while the clock is low),
+because the hop between two placements sees the skew of two tree branches. Chain 8 holds the ``csr_clk`` flops, so no chain crosses a clock
 domain. A slice chain holds 835 or 836 flops. The relay registers add 2,232
 flops to the top's chains (4 x 37 request and 4 x 521 line), and the slice's
 grant register, ``phase_seen``, the lost-head flags and the longer
@@ -1419,7 +1421,7 @@ Figure                             Target              Result        Run
 Dispatches per bank per cycle      at least 0.5        0.6174        workload
 Hit latency, idle slice and bank   at most 11 cycles   10 cycles     latency
 Second hit for one bank            13 cycles           13 cycles     latency
-One lost arbitration, bypass       15 to 17 cycles     15 to 17      latency
+Loss to a read of its own kind     15 to 17 cycles     15 to 17      latency
 Loaded latency, mean               reported only       93.2 cycles   workload
 =================================  ==================  ============  ==========
 
