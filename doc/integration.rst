@@ -16,20 +16,20 @@ logic and cache macros along its south edge. It is built on ASAP7 for the
 ten-year, 100 C grade at 850 MHz, and its design and ports are given in the
 TRS Specification and the TRS Interface Specification.
 
-The block is **not signed off**. Its last routed top (run 018) left 67,624
+The block is **not signed off**. The top has not been routed on its frozen
+outline. Its last routed layout (run 018, on an earlier outline) left 67,624
 router violations and misses setup by 359.0 ps and hold by 269.6 ps, and the
-rebuilt top of run 022 is routed with 49,918 router violations and has not
-been through sign-off. Every figure below names the run that gave it, and the
-figures of the top will change with the closure work in progress. Section 10
-lists what is open.
+rebuilt top of run 022, also placed before the outline was frozen, is routed
+with 49,918 router violations and has not been through sign-off. Every figure
+below names the run that gave it, and the figures of the top will change with
+the closure work in progress. Section 10 lists what is open.
 
 The main figures are given below.
 
 ======================================  ==============================================  ==================
 Item                                    Value                                           Run
 ======================================  ==============================================  ==================
-Outline                                 432.43 x 220.32 um, long edge north             018
-Outline of the current floorplan        432.86 x 220.32 um (slices 102.38 um wide)      commit 06f2ea2
+Outline                                 419.47 x 211.68 um, long edge north             024
 Routing layers                          M1 to M7 for signals, M8 and M9 for power
 Supply pins                             ``VDD`` and ``VSS`` straps on M9
 Core clock                              850 MHz (1.176 ns) at ``SS_aged``
@@ -49,8 +49,8 @@ database it was written from, and it takes precedence over these tables.
 
 Each interface has its own edge, as given below. Vertical layers (M3, M5)
 carry the pins of the north and south edges and horizontal layers (M4, M6)
-those of the west and east edges. The counts are of the floorplan stage at
-commit 06f2ea2, whose pin rules have not changed since run 018.
+those of the west and east edges. The counts follow from the ports of the TRS
+Interface Specification, section 3.
 
 =====  ===================================================  =====  =========  ===========
 Edge   Ports                                                Pins   Layers     Clock
@@ -62,7 +62,7 @@ East   ``csr_``, ``csr_clk``, ``csr_rst_n``, ``scan_``      96     M4, M6     bo
 =====  ===================================================  =====  =========  ===========
 
 Each north pin lies directly above the matching pin of its slice, so a
-group spans its slice (914 pins on 102 um, about 0.11 um of edge for each
+group spans its slice (914 pins on 98.93 um, about 0.11 um of edge for each
 pin). The low half of ``mem_fill_data`` lies on the west half of the south
 edge and the high half on the east half, beside the data macros that take
 them.
@@ -107,14 +107,12 @@ sit under their pins.
 3.1 Entry points
 ----------------
 
-``core_clk`` enters on M5 at the middle of the south edge (216.44 um from the
-west corner in the floorplan at commit 06f2ea2, with ``core_rst_n`` 0.96 um
-east of it). Its tree branches from there to the four slice clock pins and to
-the top's own registers and SRAMs. ``csr_clk`` enters on the east edge on M6
-at a place chosen by the pin placer (92.88 um from the south corner in that
-floorplan) and has a small tree of its own. The two clocks are asynchronous.
-``core_clk`` must run at least three times as fast as ``csr_clk`` (TRS
-Interface Specification, section 5.6).
+``core_clk`` enters on M5 at the middle of the south edge, with ``core_rst_n``
+0.96 um east of it. Its tree branches from there to the four slice clock pins
+and to the top's own registers and SRAMs. ``csr_clk`` enters on the east edge
+at a place chosen by the pin placer and has a small tree of its own. The two
+clocks are asynchronous. ``core_clk`` must run at least three times as fast as
+``csr_clk`` (TRS Interface Specification, section 5.6).
 
 3.2 Insertion delay
 -------------------
@@ -122,18 +120,19 @@ Interface Specification, section 5.6).
 The insertion delays measured so far are given below, at ``SS_aged``. The
 planned figures are 600 ps of insertion and 100 ps of skew for ``core_clk``
 across both levels, with 220 ps to the slice clock pins and 240 ps inside a
-slice. None of them is met yet.
+slice. Only the insertion to the slice clock pins meets its figure.
 
-=====================================  ==========================================  ===========
-Path                                   Insertion delay                             Run
-=====================================  ==========================================  ===========
-``core_clk`` to the slice clock pins   about 216 ps                                012
-``core_clk`` to the top's registers    417.7 to 725.2 ps after the tree            022
-and SRAMs                              484.2 to 1,080.9 ps on routed wires         018
-Slice clock pin to slice registers     239.5 to 353.4 ps after the tree            022
-``core_clk`` to every register, flat   at most 1,017.4 ps, skew 502.7 ps           018
+=====================================  ============================================================  ===========
+Path                                   Insertion delay                                               Run
+=====================================  ============================================================  ===========
+``core_clk`` to the slice clock pins   131.5 to 177.3 ps after the tree (placement estimate)         032
+``core_clk`` to the top's registers    328.0 to 448.1 ps after the tree (placement estimate)         032
+and SRAMs                              484.2 to 1,080.9 ps on routed wires, earlier outline          018
+Slice clock pin to slice registers     192.6 to 271.0 ps, skew 78.4 ps (placement estimate)          033
+                                       246.5 ps, skew 59.6 ps (sign-off, routed)                     034
+``core_clk`` to every register, flat   at most 1,017.4 ps, skew 502.7 ps                             018
 ``csr_clk`` to its registers           not recorded
-=====================================  ==========================================  ===========
+=====================================  ============================================================  ===========
 
 The latest leaves of the top are the gated branches of the fill buffer. The
 timing models include the insertion delay in their arcs, so chip timing with
@@ -204,17 +203,15 @@ then through a segment of the top's own ``core_clk`` flops to
 ``scan_out[c]``. Chain 8 holds the ``csr_clk`` flops, so no chain crosses a
 clock domain.
 
-=========  ========  =================  ==================================  ===============
-Chain      Clock     Flops              Ports                               Lockup latches
-=========  ========  =================  ==================================  ===============
-0 to 7     core_clk  4,500 to 4,505     ``scan_in[c]``, ``scan_out[c]``     4 each
-8          csr_clk   61                 ``scan_in[8]``, ``scan_out[8]``     none
-=========  ========  =================  ==================================  ===============
+=========  ========  ==================================  ===============
+Chain      Clock     Ports                               Lockup latches
+=========  ========  ==================================  ===============
+0 to 7     core_clk  ``scan_in[c]``, ``scan_out[c]``     4 each
+8          csr_clk   ``scan_in[8]``, ``scan_out[8]``     none
+=========  ========  ==================================  ===============
 
-The lengths are those of the scan shift simulation of run 020, which
-flushed all nine chains (13,528 shifts). A slice chain holds 835 or 836
-flops in run 006 and 838 or 839 in the scan stage at commit 06f2ea2, so the
-lengths will move with the rebuild. Each slice's ``scan_out`` leaves a lockup
+The scan stage of each level lists the flops of its chain segments in its
+chain report (``4_3_scan.chains``). Each slice's ``scan_out`` leaves a lockup
 latch (``DLLx1``, open while the clock is low), because the hop to the next
 slice sees the skew between two tree branches. Every scan flop (``SDFHx*``)
 passes its inverted output to the next flop, so a chain inverts its data once
@@ -228,18 +225,20 @@ per flop.
 
 The block's grid is given below. The top's M7 straps land on the slices' M6
 supply pins, and the top exports its M9 straps as its ``VDD`` and ``VSS``
-pins. Each SRAM has its own M5 straps at 2.4 um, tied to the M6 straps.
-M7 to M9 are those of run 022, which has not been signed off.
+pins. Each SRAM has its own M5 straps, tied to the M6 straps, at 2.4 um, and
+the slice's regfiles get 0.216 um straps at 1.2 um. The slice adds one M5 pair
+along its core's east edge.
 
 =======  ===========  ===========  ======================================
 Layer    Width (um)   Pitch (um)   Use
 =======  ===========  ===========  ======================================
 M1, M2   0.018        row pitch    Cell rails
-M5       0.12         11.88        Straps, both levels
+M5       0.12         5.94         Slice straps
+M5       0.12         11.88        Top straps
 M6       0.288        12.0         Straps, both levels, slice supply pins
 M7       0.544        5.4          Top straps, run north and south
-M8       1.6          12.5         Top mesh
-M9       1.6          12.5         Top mesh, supply pins of the block
+M8       2.0          6.25         Top mesh
+M9       2.0          6.25         Top mesh, supply pins of the block
 =======  ===========  ===========  ======================================
 
 6.2 Bump model and IR budget
@@ -253,13 +252,18 @@ macro.
 
 The static limit of 3% per rail is shared between the levels, as below.
 
-=========  ========  ================================  ======================================
-Level      Share     Measured, VDD and VSS             Run
-=========  ========  ================================  ======================================
-Slice      0.8%      0.99% and 1.07%                   022
-Top        2.2%      4.11% and 4.38%                   018
-Top        2.2%      2.45% and 3.39%, denser grid      021 (trial on run 018's layout)
-=========  ========  ================================  ======================================
+=========  ========  ===================================================  ======================================
+Level      Share     Measured                                             Run
+=========  ========  ===================================================  ======================================
+Slice      0.8%      0.44%, met by sign-off                               034 (met in 028 and 032)
+Top        2.2%      1.50% on VDD and 1.52% on VSS (estimate)             025
+=========  ========  ===================================================  ======================================
+
+The top's figures come from a solve of its own of the present grid on a
+pdn-only top of an earlier outline, with run 018's currents. The solve leaves
+out the band's cell rails and reads 14% low against sign-off at the slices, so
+the top's drop is about 1.75% in sign-off's terms. Sign-off has measured the
+top only on its earlier grid and bump model (run 018, 4.11% and 4.38%).
 
 The 3% is the block's own, counted from the bumps, and it leaves nothing of
 itself to the chip. Any drop ahead of the bumps, in the package and the
@@ -281,8 +285,7 @@ Halo of each SRAM macro                     2.16
 Halo of each slice in the top               1.08
 ==========================================  ===========
 
-The channels between neighboring slices are 6.10 um wide in run 012 and
-6.05 um in the floorplan at commit 06f2ea2.
+The channels between neighboring slices are 6.48 um wide.
 
 The specification sets no halo outside the block. The chip must leave room
 outside each edge for its wires to reach the pins on their layers, most of all
@@ -399,12 +402,15 @@ integration.
   been signed off, and its views have not been written.
 - Setup misses by 359.0 ps at ``SS_aged`` (slice requests to the data
   macros) and hold by 269.6 ps at FF (the fill buffer) in run 018. The slice
-  misses setup by 16.8 ps and its transition limit on 153 pins (run 022).
-- The clock insertion and skew of section 3.2 exceed the plan.
-- IR drop exceeds its share at both levels (section 6.2), and no share is set
-  for the chip.
+  meets setup and hold and misses its transition limit on 4 pins (run 032).
+  The slice of the present flow misses it on 128 pins and has 17 M5 spacing
+  markers (run 034).
+- The clock insertion and skew of section 3.2 exceed the plan, except at the
+  slice clock pins.
+- The top's IR drop has not been measured by sign-off on its present grid
+  (section 6.2), and no share is set for the chip.
 - The SRAMs are empty in the GDS and timed by typical views (section 8.2).
-- Clock trunk wires run below their layers in both levels (351 shapes in the
-  slice, run 022, and 1,298 in the top, run 018).
+- Clock trunk wires run below their layers in both levels (518 shapes in the
+  slice, run 030, and 1,298 in the top, run 018).
 
 The README lists every open item with its figure.

@@ -7,7 +7,7 @@
 # ------------------------------------------------------------------------------
 set utilization_target   0.60
 set utilization_bounds   {0.55 0.75}
-# Four slices and three channels of 6.05 um fill the top's core of 415.15 um,
+# Four slices and three channels of 6.48 um fill the top's core of 415.15 um,
 # and each copy starts on the top's 0.432 um track step.
 set die_width            98.928
 set core_margin          2.16
