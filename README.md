@@ -104,7 +104,7 @@ targets:
 | `make cts`, `make route`, `make final` | clock tree, routing and fill, GDS, netlist and SPEF of one level |
 | `make eco LEVEL=trs_slice` | timing repair on the routed slice: every wire removed, a new global route, repair on its parasitics and a new detailed route (run 017; at the top it did not finish, run 019) |
 | `make eco-extracted LEVEL=trs_slice` | the same repair again on the extracted parasitics of `make eco`'s route, then a new global and detailed route; the slice's final stage reads it (run 028) |
-| `make eco-patch LEVEL=trs_slice` | a last repair on the extracted wires of `make eco-extracted`'s route (delay cells at hold endpoints that the repair leaves, a buffer on slow routed wires, SLVT drivers on slow clock pins), then the slice routed again within the incremental global route's guides; not in the slice's flow, since its route broke the transition limit on 312 pins (run 031) |
+| `make eco-patch LEVEL=trs_slice` | the last repair, on the extracted wires of `make eco-extracted`'s route: a delay cell at each hold endpoint under 3 ps where setup allows it, a buffer halfway along slow data wires and SLVT drivers for the other slow pins (clock buffers keep their flavour); only the nets that it changes are routed again, and the slice's final stage reads its output (runs 032 and 034) |
 | `make scan-hops LEVEL=...` | a report on the tree database: what each hold cell feeds, and scan hops on one leaf, behind one clock gate or between gates |
 | `make route-trial LEVEL=... TRIAL_DB=...` | a global route of any placed database, overflow allowed, to judge a floorplan |
 | `make abstract LEVEL=trs_slice` | the slice's LEF and its Liberty for each corner from the routed slice, one corner a session |
