@@ -27,28 +27,41 @@ module trs_csr_port (
   // csr_clk domain
   // ==========================================================================
 
+  logic        request_next;
   logic        request_level;
+  logic        request_previous;
   logic        write_hold;
   logic [7:0]  addr_hold;
   logic [31:0] wdata_hold;
   logic        ack_level;
   logic        ack_sync;
   logic        ack_rise;
+  logic        ack_fall;
   logic [31:0] read_hold;
 
-  // Port registers
+  // Request, withdrawn once acknowledged
+  assign request_next = csr_req & ~csr_ack;
+
   always_ff @(posedge csr_clk) begin
     if (!csr_rst_n) begin
-      request_level <= 1'b0;
+      request_level    <= 1'b0;
+      request_previous <= 1'b0;
     end else begin
-      request_level <= csr_req;
+      request_level    <= request_next;
+      request_previous <= request_level;
     end
   end
 
+  // The command is taken only while the initiator must hold it, so the holds
+  // keep the last access's command for a core side that performs it again
+  // after a core reset. No load in reset, since the initiator may set up its
+  // next access then.
   always_ff @(posedge csr_clk) begin
-    write_hold <= csr_write;
-    addr_hold  <= csr_addr;
-    wdata_hold <= csr_wdata;
+    if (csr_rst_n && request_next) begin
+      write_hold <= csr_write;
+      addr_hold  <= csr_addr;
+      wdata_hold <= csr_wdata;
+    end
   end
 
   // Acknowledge from the core
@@ -65,12 +78,19 @@ module trs_csr_port (
   // no stale acknowledge reaches this side once its reset has ended.
   assign ack_rise = request_level & ack_sync & ~csr_ack;
 
+  // A core reset can clear ack_level before the core has seen the request
+  // withdrawn, and the core then performs the access again, with an
+  // acknowledge that ends within five core_clk cycles of the withdrawal.
+  // csr_ack therefore stays high until the request has been low for two
+  // edges, so that this acknowledge cannot meet the next request.
+  assign ack_fall = ~csr_req & ~ack_sync & ~request_previous;
+
   always_ff @(posedge csr_clk) begin
     if (!csr_rst_n) begin
       csr_ack <= 1'b0;
     end else if (ack_rise) begin
       csr_ack <= 1'b1;
-    end else if (!ack_sync) begin
+    end else if (ack_fall) begin
       csr_ack <= 1'b0;
     end
   end
