@@ -222,10 +222,43 @@ module trs_ray_dist
   assign ray_out_status = out_ray[78:77];
 
   // ==========================================================================
+  // Rays inside the block
+  // ==========================================================================
+
+  localparam int RAYS_MAX  = NUM_SLICES * NUM_SLOTS + 2;
+  localparam int RAYS_BITS = $clog2(RAYS_MAX + 1);
+
+  logic                 ray_leave;
+  logic [RAYS_BITS-1:0] rays_inside;
+
+  assign ray_leave = ray_out_valid & ray_out_ready;
+
+  // A ray counts from its ray-in transfer to its ray-out transfer. A core
+  // reset drops every ray, and an invalidation drops none.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rays_inside <= '0;
+    end else if (in_accept && !ray_leave) begin
+      rays_inside <= rays_inside + 1'b1;
+    end else if (ray_leave && !in_accept) begin
+      rays_inside <= rays_inside - 1'b1;
+    end
+  end
+
+  // Every slot of every slice, the ray-in register and the ray-out register
+  assert property (@(posedge clk) disable iff (!rst_n) rays_inside <= RAYS_BITS'(RAYS_MAX))
+    else $error("%0d rays inside the block, more than %0d", rays_inside, RAYS_MAX);
+  assert property (@(posedge clk) disable iff (!rst_n) ray_leave |-> rays_inside != '0)
+    else $error("ray %h left with no ray counted inside", ray_out_id);
+
+  // ==========================================================================
   // State for STATUS and invalidation
   // ==========================================================================
 
-  assign dist_empty = ~in_full & ~rin_beat_pending & ~ray_out_valid;
+  // The ray-in register, the beats and the ray-out register hold counted
+  // rays, so the count alone gives an empty block. The slices' busy views
+  // leave out done slots, which the invalidation must not wait for.
+  assign dist_empty = rays_inside == '0;
   assign dist_quiet = ~rin_beat_pending & (rin_valid == '0) & holdoff_clear;
 
 endmodule
