@@ -80,12 +80,10 @@
       "+test=latency",
       "+test=core_reset",
       "+test=csr_reset",
-      "+test=review_slice",
-      "+test=review_cache",
+      "+test=review_slice,review_cache",
       "+test=model_cases",
       "+test=overflow",
-      "+test=invalidate",
-      "+test=invalidate_slots",
+      "+test=invalidate,invalidate_slots",
       "+test=backpressure",
       "+test=registers"
     ],

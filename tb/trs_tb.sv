@@ -19,6 +19,7 @@ module trs_tb;
   string  test_name;
   longint cycle;
   longint cycle_limit;
+  longint run_start;
 
   logic core_clk;
   logic csr_clk;
@@ -298,7 +299,7 @@ module trs_tb;
   localparam int STALL_LIMIT = 20000;
 
   always @(posedge core_clk) begin
-    if (cycle > cycle_limit) begin
+    if (cycle - run_start > cycle_limit) begin
       fail($sformatf("watchdog: %s ran past %0d cycles with %0d rays unfinished",
                      test_name, cycle_limit, rays_pending));
       finish_run();
@@ -445,9 +446,13 @@ module trs_tb;
     check_counters(speculation_used);
   endtask
 
-  task automatic finish_run();
+  task automatic report_run();
     note($sformatf("%s: %0d rays entered, %0d completed, %0d dispatches, %0d memory requests, %0d cycles",
-                   test_name, rays_entered, rays_completed, dispatch_total, memory_requests, cycle));
+                   test_name, rays_entered, rays_completed, dispatch_total, memory_requests, cycle - run_start));
+  endtask
+
+  task automatic finish_run();
+    report_run();
     if (u_scoreboard.ambiguous_dispatches != 0)
       note($sformatf("%0d dispatches matched more than one ray", u_scoreboard.ambiguous_dispatches));
     if (fail_count == 0)
@@ -2086,20 +2091,26 @@ module trs_tb;
     cycles(10);
   endtask
 
-  initial begin
+  // Both resets and a clean bench before the next test of a list. The
+  // failures found so far are kept.
+  task automatic restart_design();
+    int failures;
+    report_run();
+    $assertoff;
+    #(period_ns * 0.3);
     core_rst_n = 1'b0;
     csr_rst_n  = 1'b0;
-    // Gate-level runs start every flop at a random value, and a slice's own
-    // reset follows the top's by two cycles, so the design's assertions are
-    // checked from the end of the first reset on (start_design).
-    $assertoff;
-    cycle_limit = 100000;
+    failures = fail_count;
     clear_tables();
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "none";
-      fail("no +test given");
-      finish_run();
-    end
+    fail_count = failures;
+    node_lines.delete();
+    next_id = 0;
+    run_start = cycle;
+    last_progress = cycle;
+  endtask
+
+  task automatic run_test(string name);
+    test_name = name;
     note($sformatf("run %s", test_name));
     case (test_name)
       "workload":     run_workload();
@@ -2116,6 +2127,40 @@ module trs_tb;
       "registers":    run_registers();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  initial begin
+    string list;
+    string names [$];
+    int    from;
+    core_rst_n = 1'b0;
+    csr_rst_n  = 1'b0;
+    // Gate-level runs start every flop at a random value, and a slice's own
+    // reset follows the top's by two cycles, so the design's assertions are
+    // checked from the end of the first reset on (start_design).
+    $assertoff;
+    cycle_limit = 100000;
+    run_start = 0;
+    clear_tables();
+    if (!$value$plusargs("test=%s", list)) begin
+      test_name = "none";
+      fail("no +test given");
+      finish_run();
+    end
+
+    // Sign-off takes at most twelve runs, so a run may list several tests,
+    // separated by commas, which follow each other from their own resets
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0)
+        restart_design();
+      run_test(names[i]);
+    end
     finish_run();
   end
 
