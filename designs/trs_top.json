@@ -85,7 +85,8 @@
       "+test=overflow",
       "+test=invalidate,invalidate_slots",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=csr_core_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -13,9 +13,8 @@ module trs_tb;
   // Clocks and resets
   // ==========================================================================
 
-  localparam real CSR_PERIOD_NS = 10.0;
-
   real    period_ns;
+  real    csr_period_ns = 10.0;
   string  test_name;
   longint cycle;
   longint cycle_limit;
@@ -38,7 +37,7 @@ module trs_tb;
   initial begin
     csr_clk = 1'b0;
     #3.3;
-    forever #(CSR_PERIOD_NS / 2.0) csr_clk = ~csr_clk;
+    forever #(csr_period_ns / 2.0) csr_clk = ~csr_clk;
   end
 
   initial cycle = 0;
@@ -1096,7 +1095,7 @@ module trs_tb;
     longint outputs_before;
     longint dispatches_before;
     @(posedge csr_clk);
-    #(CSR_PERIOD_NS * 0.3);
+    #(csr_period_ns * 0.3);
     csr_rst_n = 1'b0;
     outputs_before = rays_completed;
     dispatches_before = dispatch_total;
@@ -1105,7 +1104,7 @@ module trs_tb;
       fail($sformatf("csr reset %s: core dispatches stopped during the register port reset", where));
     note($sformatf("csr reset %s: %0d rays out and %0d dispatches during the reset", where,
                    rays_completed - outputs_before, dispatch_total - dispatches_before));
-    #(CSR_PERIOD_NS * 0.3);
+    #(csr_period_ns * 0.3);
     csr_rst_n = 1'b1;
   endtask
 
@@ -2079,6 +2078,242 @@ module trs_tb;
   endtask
 
   // ==========================================================================
+  // Run: register port across a core reset
+  // ==========================================================================
+
+  localparam real FAR_NS = 1.0e12;
+
+  // Core reset from a set edge, so that it can fall anywhere in an access
+  longint reset_edge = -1;
+  int     reset_length = 8;
+  bit     reset_over;
+  real    reset_fall_ns = FAR_NS;
+  real    reset_rise_ns = FAR_NS;
+
+  always @(posedge core_clk) begin
+    if (cycle == reset_edge) begin
+      reset_edge = -1;
+      #(period_ns * 0.3);
+      core_rst_n = 1'b0;
+      reset_fall_ns = $realtime;
+      clear_counts();
+      repeat (reset_length) @(posedge core_clk);
+      #(period_ns * 0.3);
+      core_rst_n = 1'b1;
+      reset_rise_ns = $realtime;
+      reset_over = 1;
+    end
+  end
+
+  logic [31:0] known_value [logic [7:0]];
+
+  function automatic logic [31:0] reset_value(logic [7:0] addr);
+    case (addr)
+      REG_CTRL:      return 32'h1;
+      REG_PF_SHARE:  return 32'd32;
+      REG_PF_WINDOW: return 32'd1024;
+      default:       return 32'd0;
+    endcase
+  endfunction
+
+  function automatic void reset_known();
+    known_value[REG_CTRL]      = reset_value(REG_CTRL);
+    known_value[REG_PF_SHARE]  = reset_value(REG_PF_SHARE);
+    known_value[REG_PF_WINDOW] = reset_value(REG_PF_WINDOW);
+  endfunction
+
+  // A value of the field that differs from its reset value and its last one
+  function automatic logic [31:0] fresh_value(logic [7:0] addr);
+    logic [31:0] value;
+    do begin
+      value = 32'(random_next());
+      value = (addr == REG_PF_SHARE) ? {24'd0, value[7:0]} : {16'd0, value[15:0]};
+    end while (value < 16 || value == reset_value(addr) || value == known_value[addr]);
+    return value;
+  endfunction
+
+  localparam real CSR_NOMINAL_NS = 10.0;
+
+  task automatic set_csr_period(real period);
+    @(posedge csr_clk);
+    csr_period_ns = period;
+    repeat (3) @(posedge csr_clk);
+  endtask
+
+  task automatic set_csr_ratio(real ratio);
+    set_csr_period(ratio * period_ns);
+  endtask
+
+  // A read gives the value of one core cycle between its request and its
+  // acknowledge, so a window that meets the reset may give either side's value
+  function automatic void check_read(logic [31:0] value, logic [31:0] old_value, logic [31:0] new_value,
+                                     string what, string where);
+    bit    early;
+    bit    late;
+    string expected;
+    early = csr_ack_ns < reset_fall_ns;
+    late  = csr_request_ns > reset_rise_ns;
+    if (early)
+      expected = $sformatf("%h", old_value);
+    else if (late)
+      expected = $sformatf("%h", new_value);
+    else
+      expected = $sformatf("%h or %h", old_value, new_value);
+    if ((early && value !== old_value) || (late && value !== new_value) ||
+        (!early && !late && value !== old_value && value !== new_value))
+      fail($sformatf("register port %s: %s read %h, expected %s (request %0.3f ns, acknowledge %0.3f ns, core reset %0.3f to %0.3f ns)",
+                     where, what, value, expected, csr_request_ns, csr_ack_ns, reset_fall_ns, reset_rise_ns));
+  endfunction
+
+  task automatic read_checked(logic [7:0] addr, logic [31:0] old_value, logic [31:0] new_value,
+                              string what, string where);
+    logic [31:0] value;
+    csr_read(addr, value);
+    check_read(value, old_value, new_value, what, where);
+  endtask
+
+  function automatic string register_name(logic [7:0] addr);
+    case (addr)
+      REG_CTRL:      return "CTRL";
+      REG_PF_SHARE:  return "PF_SHARE";
+      REG_PF_WINDOW: return "PF_WINDOW";
+      default:       return $sformatf("%h", addr);
+    endcase
+  endfunction
+
+  // One access to target with a core reset from the given edge after its
+  // request is seen, then reads of the other registers, a write and its
+  // read-back, and the target again.
+  //
+  // The access that is pending across the reset is accepted as follows. A
+  // read may return the target's value from before the reset or its reset
+  // value. After a write the target may hold the written value or its reset
+  // value, since the write may have been performed before the reset only, or
+  // again after it. Which one is free, but it must not change again once the
+  // port has acknowledged a later access.
+  task automatic port_reset_trial(bit write, logic [7:0] target, logic [7:0] other, int offset,
+                                  bit prewrite, string where);
+    logic [31:0] value;
+    logic [31:0] fresh;
+    logic [31:0] target_before;
+    logic [31:0] other_before;
+    logic [31:0] ctrl_before;
+    real         access_request_ns;
+    real         access_ack_ns;
+    real         access_done_ns;
+    bit          written_only;
+    bit          reset_only;
+    string       name;
+    string       kind;
+
+    name = register_name(target);
+    kind = write ? "write" : "read";
+    fresh = fresh_value(target);
+    if (prewrite && !write) begin
+      csr_write_register(target, fresh);
+      known_value[target] = fresh;
+    end
+    target_before = known_value[target];
+    other_before  = known_value[other];
+    ctrl_before   = known_value[REG_CTRL];
+    reset_fall_ns = FAR_NS;
+    reset_rise_ns = FAR_NS;
+    reset_over    = 0;
+
+    // Access and reset
+    csr_begin(write, target, fresh);
+    while (csr_req !== 1'b1)
+      @(posedge core_clk);
+    reset_edge = cycle + 1 + offset;
+    csr_finish(value);
+    access_request_ns = csr_request_ns;
+    access_ack_ns     = csr_ack_ns;
+    access_done_ns    = $realtime;
+    if (!write)
+      check_read(value, target_before, reset_value(target), {name, ", the access across the reset"}, where);
+
+    // Next accesses at once, while the reset may still be on
+    read_checked(other, other_before, reset_value(other), register_name(other), where);
+    read_checked(REG_CTRL, ctrl_before, reset_value(REG_CTRL), "CTRL", where);
+    while (!reset_over)
+      @(posedge core_clk);
+    reset_known();
+
+    // The target after the reset
+    csr_read(target, value);
+    written_only = access_request_ns > reset_rise_ns;
+    reset_only   = !write || access_done_ns < reset_fall_ns;
+    if ((written_only && value !== fresh) || (reset_only && value !== reset_value(target)) ||
+        (!written_only && !reset_only && value !== fresh && value !== reset_value(target)))
+      fail($sformatf("register port %s: %s read %h after the reset, expected %s (%s request %0.3f ns, acknowledge %0.3f ns, core reset %0.3f to %0.3f ns)",
+                     where, name, value,
+                     written_only ? $sformatf("%h", fresh) :
+                     reset_only   ? $sformatf("%h", reset_value(target)) :
+                                    $sformatf("%h or %h", fresh, reset_value(target)),
+                     kind, access_request_ns, access_ack_ns, reset_fall_ns, reset_rise_ns));
+    else
+      known_value[target] = value;
+
+    // Write and read-back, then every register once more
+    fresh = fresh_value(other);
+    csr_write_register(other, fresh);
+    known_value[other] = fresh;
+    expect_register(other, fresh, $sformatf("%s written after the reset, %s", register_name(other), where));
+    expect_register(REG_CTRL, known_value[REG_CTRL], $sformatf("CTRL at the end, %s", where));
+    expect_register(target, known_value[target], $sformatf("%s at the end, %s", name, where));
+  endtask
+
+  task automatic run_csr_core_reset();
+    real         ratios [3];
+    logic [31:0] value;
+    int          span;
+    int          trials;
+    logic [7:0]  target;
+    logic [7:0]  other;
+    string       kind;
+
+    cycle_limit = 200000;
+    random_seed(26);
+    start_design();
+    reset_known();
+
+    // The read of PF_WINDOW whose acknowledge rises inside the reset, with a
+    // read of 0x02 on the pins after it, then a read of PF_SHARE
+    set_csr_ratio(3.0);
+    csr_scramble   = SCRAMBLE_FIXED;
+    csr_junk_write = 0;
+    csr_junk_addr  = 8'h02;
+    csr_junk_wdata = 32'd0;
+    for (int offset = 6; offset < 12; offset++)
+      port_reset_trial(0, REG_PF_WINDOW, REG_PF_SHARE, offset, 0,
+                       $sformatf("ratio 3.00, read at edge %0d, read of 02 after it", offset));
+
+    // Every edge of a read and of a write, at three clock ratios
+    csr_scramble = SCRAMBLE_RANDOM;
+    ratios = '{3.0, 3.37, 5.0};
+    trials = 0;
+    foreach (ratios[r]) begin
+      set_csr_ratio(ratios[r]);
+      csr_read(REG_STATUS, value);
+      span = int'(($realtime - csr_request_ns) / period_ns) + 4;
+      note($sformatf("register port at ratio %0.2f: reset swept over %0d edges", ratios[r], span));
+      for (int offset = 0; offset < span; offset++)
+        for (int write = 0; write < 2; write++) begin
+          target = ((offset + write) % 2 == 0) ? REG_PF_WINDOW : REG_PF_SHARE;
+          other  = (target == REG_PF_WINDOW) ? REG_PF_SHARE : REG_PF_WINDOW;
+          kind = write ? "write" : "read";
+          port_reset_trial(write[0], target, other, offset, 1,
+                           $sformatf("ratio %0.2f, %s at edge %0d", ratios[r], kind, offset));
+          trials++;
+        end
+    end
+    csr_scramble = SCRAMBLE_OFF;
+    set_csr_period(CSR_NOMINAL_NS);
+    note($sformatf("register port: %0d core resets inside an access", trials));
+    expect_register(REG_STATUS, 32'h5, "STATUS at the end");
+  endtask
+
+  // ==========================================================================
   // Start and run selection
   // ==========================================================================
 
@@ -2105,6 +2340,7 @@ module trs_tb;
     fail_count = failures;
     node_lines.delete();
     next_id = 0;
+    csr_period_ns = 10.0;
     run_start = cycle;
     last_progress = cycle;
   endtask
@@ -2125,6 +2361,7 @@ module trs_tb;
       "invalidate_slots": run_invalidate_slots();
       "backpressure": run_backpressure();
       "registers":    run_registers();
+      "csr_core_reset": run_csr_core_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -632,6 +632,20 @@ package trs_tb_pkg;
   bit          csr_done;
   bit          csr_aborted;
 
+  // Times of the last request rise and acknowledge rise at the pins
+  real         csr_request_ns;
+  real         csr_ack_ns;
+
+  // What the initiator drives once it has seen the acknowledge
+  localparam int SCRAMBLE_OFF    = 0;
+  localparam int SCRAMBLE_RANDOM = 1;
+  localparam int SCRAMBLE_FIXED  = 2;
+
+  int          csr_scramble;
+  bit          csr_junk_write;
+  logic [7:0]  csr_junk_addr;
+  logic [31:0] csr_junk_wdata;
+
   // ==========================================================================
   // Counts kept for the end of a run
   // ==========================================================================
@@ -715,6 +729,12 @@ package trs_tb_pkg;
     csr_start = 0;
     csr_done = 0;
     csr_aborted = 0;
+    csr_request_ns = 0.0;
+    csr_ack_ns = 0.0;
+    csr_scramble = SCRAMBLE_OFF;
+    csr_junk_write = 0;
+    csr_junk_addr = 8'd0;
+    csr_junk_wdata = 32'd0;
     rays_entered = 0;
     rays_completed = 0;
     rays_pending = 0;
