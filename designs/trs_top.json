@@ -86,7 +86,8 @@
       "+test=invalidate,invalidate_slots",
       "+test=backpressure",
       "+test=registers",
-      "+test=csr_core_reset"
+      "+test=csr_core_reset",
+      "+test=status_idle"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2314,6 +2314,181 @@ module trs_tb;
   endtask
 
   // ==========================================================================
+  // Run: STATUS.IDLE around ray traffic
+  // ==========================================================================
+
+  real         status_request [$];
+  real         status_ack     [$];
+  logic [31:0] status_value   [$];
+
+  task automatic read_status();
+    logic [31:0] value;
+    csr_read(REG_STATUS, value);
+    status_request.push_back(csr_request_ns);
+    status_ack.push_back(csr_ack_ns);
+    status_value.push_back(value);
+  endtask
+
+  // Rays were inside from busy_from to busy_to (transfer edges), done rays
+  // waiting in their slots included. IDLE must read 0 when every core cycle
+  // of a read's window lies in that span, and 1 when the window lies wholly
+  // before it on an idle block. A window that meets either end may give
+  // either value, and one that holds the first transfer and reads 1 is
+  // counted.
+  int status_busy_reads;
+  int status_idle_reads;
+  int status_edge_ones;
+
+  task automatic judge_status(real busy_from, real busy_to, bit idle_before, string where);
+    for (int i = 0; i < status_value.size(); i++) begin
+      if (status_value[i][31:1] != 31'b10)
+        fail($sformatf("status %s: STATUS read %h, expected intake open and no invalidation", where,
+                       status_value[i]));
+      if (status_request[i] >= busy_from + period_ns && status_ack[i] <= busy_to - period_ns) begin
+        status_busy_reads++;
+        if (status_value[i][0])
+          fail($sformatf("status %s: IDLE read 1 with rays inside (request %0.3f ns, acknowledge %0.3f ns, rays inside from %0.3f to %0.3f ns)",
+                         where, status_request[i], status_ack[i], busy_from, busy_to));
+      end else if (idle_before && status_ack[i] <= busy_from - period_ns) begin
+        status_idle_reads++;
+        if (!status_value[i][0])
+          fail($sformatf("status %s: IDLE read 0 on an idle block (request %0.3f ns, acknowledge %0.3f ns, first ray in at %0.3f ns)",
+                         where, status_request[i], status_ack[i], busy_from));
+      end else if (status_value[i][0] && status_ack[i] > busy_from && status_request[i] < busy_from + period_ns) begin
+        status_edge_ones++;
+      end
+    end
+    status_request.delete();
+    status_ack.delete();
+    status_value.delete();
+  endtask
+
+  // IDLE must rise once the last ray has left and memory is quiet
+  task automatic expect_idle_status(string where);
+    logic [31:0] value;
+    int          reads;
+    while (memory_outstanding != 0)
+      @(posedge core_clk);
+    reads = 0;
+    do begin
+      csr_read(REG_STATUS, value);
+      reads++;
+    end while (value[0] !== 1'b1 && reads < 8);
+    if (value !== 32'h5)
+      fail($sformatf("status %s: STATUS read %h %0d reads after the last ray left, expected 5", where,
+                     value, reads));
+  endtask
+
+  localparam logic [PTR_BITS-1:0] IDLE_ROOT = 28'h7c00;
+
+  // First read of a series, begun lead edges before the event under test
+  task automatic status_lead(int lead);
+    csr_begin(0, REG_STATUS, 32'd0);
+    cycles(lead);
+  endtask
+
+  task automatic status_lead_finish();
+    logic [31:0] value;
+    csr_finish(value);
+    status_request.push_back(csr_request_ns);
+    status_ack.push_back(csr_ack_ns);
+    status_value.push_back(value);
+  endtask
+
+  // One ray into an idle block, offered lead edges after the first of the
+  // reads, which run back to back until it has left
+  task automatic idle_ray(logic [PTR_BITS-1:0] root, int lead, string where);
+    int id;
+    id = root_ray(root);
+    status_lead(lead);
+    queue_ray(id);
+    status_lead_finish();
+    while (rays_pending > 0)
+      read_status();
+    read_status();
+    judge_status(ray_in_ns, ray_out_ns, 1, where);
+    expect_idle_status(where);
+  endtask
+
+  // Finished rays held behind ray_out_ready, which rises lead edges after
+  // the first of the reads; the reads run back to back through the drain
+  task automatic held_drain(int count, int lead, string where);
+    int first;
+    first = next_id;
+    for (int i = 0; i < count; i++)
+      void'(root_ray(IDLE_ROOT));
+    sink_ready_percent = 0;
+    queue_range(first, count);
+    while (source_queue.size() != 0)
+      @(posedge core_clk);
+    for (int i = 0; i < count; i++)
+      while (visit_done[first + i] == 0 || ray_busy[first + i])
+        @(posedge core_clk);
+    cycles(30);
+    status_busy_reads = 0;
+    read_status();
+    status_lead(lead);
+    sink_ready_percent = 100;
+    status_lead_finish();
+    while (rays_pending > 0)
+      read_status();
+    judge_status(ray_in_ns, ray_out_ns, 0, where);
+    if (status_busy_reads < 2)
+      fail($sformatf("status %s: only %0d reads fell wholly inside the drain", where, status_busy_reads));
+    expect_idle_status(where);
+  endtask
+
+  task automatic run_status_idle();
+    int  span;
+    int  counts [3];
+    int  sweep_counts [2];
+    real ratios [2];
+    logic [31:0] value;
+    cycle_limit = 200000;
+    start_design();
+    status_busy_reads = 0;
+    status_idle_reads = 0;
+    status_edge_ones  = 0;
+
+    // A single ray, on a cached root and on cold roots, at every offset of
+    // the read schedule
+    leaf_root(IDLE_ROOT, 28'h640000);
+    run_one(root_ray(IDLE_ROOT));
+    set_csr_ratio(3.0);
+    csr_read(REG_STATUS, value);
+    span = int'((csr_ack_ns - csr_request_ns) / period_ns) + 4;
+    for (int lead = 0; lead < 2 * span; lead++)
+      idle_ray(IDLE_ROOT, lead, $sformatf("single ray, cached root, lead %0d", lead));
+    for (int lead = 0; lead < 2 * span; lead++) begin
+      leaf_root(IDLE_ROOT + PTR_BITS'(16 * (lead + 1)), 28'h650000 + PTR_BITS'(2 * lead));
+      idle_ray(IDLE_ROOT + PTR_BITS'(16 * (lead + 1)), lead, $sformatf("single ray, cold root, lead %0d", lead));
+    end
+    note($sformatf("status: single rays judged on %0d reads with the ray inside and %0d before it", status_busy_reads,
+                   status_idle_reads));
+    note($sformatf("status: %0d reads of IDLE 1 had the ray's transfer inside their window (not judged)",
+                   status_edge_ones));
+
+    // Rays finished behind a low ray_out_ready, released at every offset of
+    // the read schedule, then larger sets. At the nominal csr_clk a read
+    // lasts about as long as the drain of 20 rays, so that sweep holds 40.
+    ratios = '{3.0, CSR_NOMINAL_NS / period_ns};
+    sweep_counts = '{20, 40};
+    counts = '{63, 128, 200};
+    foreach (ratios[r]) begin
+      set_csr_ratio(ratios[r]);
+      csr_read(REG_STATUS, value);
+      span = int'((csr_ack_ns - csr_request_ns) / period_ns) + 4;
+      for (int lead = 0; lead < span; lead++)
+        held_drain(sweep_counts[r], lead, $sformatf("%0d rays held, ratio %0.2f, lead %0d", sweep_counts[r],
+                                                    ratios[r], lead));
+      foreach (counts[c])
+        held_drain(counts[c], span / 2, $sformatf("%0d rays held, ratio %0.2f", counts[c], ratios[r]));
+    end
+    set_csr_period(CSR_NOMINAL_NS);
+    check_idle(1);
+  endtask
+
+  // ==========================================================================
   // Start and run selection
   // ==========================================================================
 
@@ -2362,6 +2537,7 @@ module trs_tb;
       "backpressure": run_backpressure();
       "registers":    run_registers();
       "csr_core_reset": run_csr_core_reset();
+      "status_idle":  run_status_idle();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -646,6 +646,10 @@ package trs_tb_pkg;
   logic [7:0]  csr_junk_addr;
   logic [31:0] csr_junk_wdata;
 
+  // Ray-in and ray-out transfer times, for the STATUS.IDLE windows
+  real         ray_in_ns;
+  real         ray_out_ns;
+
   // ==========================================================================
   // Counts kept for the end of a run
   // ==========================================================================
@@ -735,6 +739,8 @@ package trs_tb_pkg;
     csr_junk_write = 0;
     csr_junk_addr = 8'd0;
     csr_junk_wdata = 32'd0;
+    ray_in_ns = 0.0;
+    ray_out_ns = 0.0;
     rays_entered = 0;
     rays_completed = 0;
     rays_pending = 0;

@@ -115,6 +115,7 @@ module trs_tb_scoreboard
     first_dispatch_edge[id] = -1;
     geometry_ids[geometry_key(ray_word[id][223:0])].push_back(id);
     rays_entered++;
+    ray_in_ns = $realtime;
     last_ray_in_edge = cycle;
     last_progress = cycle;
 
@@ -261,6 +262,7 @@ module trs_tb_scoreboard
     if (visit_done[id] != visit_count[id] || ray_busy[id])
       fail($sformatf("ray out: ray %0d made %0d of %0d visits", id, visit_done[id], visit_count[id]));
     ray_state[id] = RAY_OUT;
+    ray_out_ns = $realtime;
     rays_completed++;
     rays_pending--;
     ray_out_order.push_back(id);
