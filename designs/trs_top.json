@@ -80,14 +80,14 @@
       "+test=latency",
       "+test=core_reset",
       "+test=csr_reset",
-      "+test=review_slice",
-      "+test=review_cache",
+      "+test=review_slice,review_cache",
       "+test=model_cases",
       "+test=overflow",
-      "+test=invalidate",
-      "+test=invalidate_slots",
+      "+test=invalidate,invalidate_slots",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=csr_core_reset",
+      "+test=status_idle"
     ],
     "timescale": "1ns/1ps"
   },

@@ -13,12 +13,12 @@ module trs_tb;
   // Clocks and resets
   // ==========================================================================
 
-  localparam real CSR_PERIOD_NS = 10.0;
-
   real    period_ns;
+  real    csr_period_ns = 10.0;
   string  test_name;
   longint cycle;
   longint cycle_limit;
+  longint run_start;
 
   logic core_clk;
   logic csr_clk;
@@ -37,7 +37,7 @@ module trs_tb;
   initial begin
     csr_clk = 1'b0;
     #3.3;
-    forever #(CSR_PERIOD_NS / 2.0) csr_clk = ~csr_clk;
+    forever #(csr_period_ns / 2.0) csr_clk = ~csr_clk;
   end
 
   initial cycle = 0;
@@ -298,7 +298,7 @@ module trs_tb;
   localparam int STALL_LIMIT = 20000;
 
   always @(posedge core_clk) begin
-    if (cycle > cycle_limit) begin
+    if (cycle - run_start > cycle_limit) begin
       fail($sformatf("watchdog: %s ran past %0d cycles with %0d rays unfinished",
                      test_name, cycle_limit, rays_pending));
       finish_run();
@@ -445,9 +445,13 @@ module trs_tb;
     check_counters(speculation_used);
   endtask
 
-  task automatic finish_run();
+  task automatic report_run();
     note($sformatf("%s: %0d rays entered, %0d completed, %0d dispatches, %0d memory requests, %0d cycles",
-                   test_name, rays_entered, rays_completed, dispatch_total, memory_requests, cycle));
+                   test_name, rays_entered, rays_completed, dispatch_total, memory_requests, cycle - run_start));
+  endtask
+
+  task automatic finish_run();
+    report_run();
     if (u_scoreboard.ambiguous_dispatches != 0)
       note($sformatf("%0d dispatches matched more than one ray", u_scoreboard.ambiguous_dispatches));
     if (fail_count == 0)
@@ -1091,7 +1095,7 @@ module trs_tb;
     longint outputs_before;
     longint dispatches_before;
     @(posedge csr_clk);
-    #(CSR_PERIOD_NS * 0.3);
+    #(csr_period_ns * 0.3);
     csr_rst_n = 1'b0;
     outputs_before = rays_completed;
     dispatches_before = dispatch_total;
@@ -1100,7 +1104,7 @@ module trs_tb;
       fail($sformatf("csr reset %s: core dispatches stopped during the register port reset", where));
     note($sformatf("csr reset %s: %0d rays out and %0d dispatches during the reset", where,
                    rays_completed - outputs_before, dispatch_total - dispatches_before));
-    #(CSR_PERIOD_NS * 0.3);
+    #(csr_period_ns * 0.3);
     csr_rst_n = 1'b1;
   endtask
 
@@ -2074,6 +2078,417 @@ module trs_tb;
   endtask
 
   // ==========================================================================
+  // Run: register port across a core reset
+  // ==========================================================================
+
+  localparam real FAR_NS = 1.0e12;
+
+  // Core reset from a set edge, so that it can fall anywhere in an access
+  longint reset_edge = -1;
+  int     reset_length = 8;
+  bit     reset_over;
+  real    reset_fall_ns = FAR_NS;
+  real    reset_rise_ns = FAR_NS;
+
+  always @(posedge core_clk) begin
+    if (cycle == reset_edge) begin
+      reset_edge = -1;
+      #(period_ns * 0.3);
+      core_rst_n = 1'b0;
+      reset_fall_ns = $realtime;
+      clear_counts();
+      repeat (reset_length) @(posedge core_clk);
+      #(period_ns * 0.3);
+      core_rst_n = 1'b1;
+      reset_rise_ns = $realtime;
+      reset_over = 1;
+    end
+  end
+
+  logic [31:0] known_value [logic [7:0]];
+
+  function automatic logic [31:0] reset_value(logic [7:0] addr);
+    case (addr)
+      REG_CTRL:      return 32'h1;
+      REG_PF_SHARE:  return 32'd32;
+      REG_PF_WINDOW: return 32'd1024;
+      default:       return 32'd0;
+    endcase
+  endfunction
+
+  function automatic void reset_known();
+    known_value[REG_CTRL]      = reset_value(REG_CTRL);
+    known_value[REG_PF_SHARE]  = reset_value(REG_PF_SHARE);
+    known_value[REG_PF_WINDOW] = reset_value(REG_PF_WINDOW);
+  endfunction
+
+  // A value of the field that differs from its reset value and its last one
+  function automatic logic [31:0] fresh_value(logic [7:0] addr);
+    logic [31:0] value;
+    do begin
+      value = 32'(random_next());
+      value = (addr == REG_PF_SHARE) ? {24'd0, value[7:0]} : {16'd0, value[15:0]};
+    end while (value < 16 || value == reset_value(addr) || value == known_value[addr]);
+    return value;
+  endfunction
+
+  localparam real CSR_NOMINAL_NS = 10.0;
+
+  task automatic set_csr_period(real period);
+    @(posedge csr_clk);
+    csr_period_ns = period;
+    repeat (3) @(posedge csr_clk);
+  endtask
+
+  task automatic set_csr_ratio(real ratio);
+    set_csr_period(ratio * period_ns);
+  endtask
+
+  // A read gives the value of one core cycle between its request and its
+  // acknowledge, so a window that meets the reset may give either side's value
+  function automatic void check_read(logic [31:0] value, logic [31:0] old_value, logic [31:0] new_value,
+                                     string what, string where);
+    bit    early;
+    bit    late;
+    string expected;
+    early = csr_ack_ns < reset_fall_ns;
+    late  = csr_request_ns > reset_rise_ns;
+    if (early)
+      expected = $sformatf("%h", old_value);
+    else if (late)
+      expected = $sformatf("%h", new_value);
+    else
+      expected = $sformatf("%h or %h", old_value, new_value);
+    if ((early && value !== old_value) || (late && value !== new_value) ||
+        (!early && !late && value !== old_value && value !== new_value))
+      fail($sformatf("register port %s: %s read %h, expected %s (request %0.3f ns, acknowledge %0.3f ns, core reset %0.3f to %0.3f ns)",
+                     where, what, value, expected, csr_request_ns, csr_ack_ns, reset_fall_ns, reset_rise_ns));
+  endfunction
+
+  task automatic read_checked(logic [7:0] addr, logic [31:0] old_value, logic [31:0] new_value,
+                              string what, string where);
+    logic [31:0] value;
+    csr_read(addr, value);
+    check_read(value, old_value, new_value, what, where);
+  endtask
+
+  function automatic string register_name(logic [7:0] addr);
+    case (addr)
+      REG_CTRL:      return "CTRL";
+      REG_PF_SHARE:  return "PF_SHARE";
+      REG_PF_WINDOW: return "PF_WINDOW";
+      default:       return $sformatf("%h", addr);
+    endcase
+  endfunction
+
+  // One access to target with a core reset from the given edge after its
+  // request is seen, then reads of the other registers, a write and its
+  // read-back, and the target again.
+  //
+  // The access that is pending across the reset is accepted as follows. A
+  // read may return the target's value from before the reset or its reset
+  // value. After a write the target may hold the written value or its reset
+  // value, since the write may have been performed before the reset only, or
+  // again after it. Which one is free, but it must not change again once the
+  // port has acknowledged a later access.
+  task automatic port_reset_trial(bit write, logic [7:0] target, logic [7:0] other, int offset,
+                                  bit prewrite, string where);
+    logic [31:0] value;
+    logic [31:0] fresh;
+    logic [31:0] target_before;
+    logic [31:0] other_before;
+    logic [31:0] ctrl_before;
+    real         access_request_ns;
+    real         access_ack_ns;
+    real         access_done_ns;
+    bit          written_only;
+    bit          reset_only;
+    string       name;
+    string       kind;
+
+    name = register_name(target);
+    kind = write ? "write" : "read";
+    fresh = fresh_value(target);
+    if (prewrite && !write) begin
+      csr_write_register(target, fresh);
+      known_value[target] = fresh;
+    end
+    target_before = known_value[target];
+    other_before  = known_value[other];
+    ctrl_before   = known_value[REG_CTRL];
+    reset_fall_ns = FAR_NS;
+    reset_rise_ns = FAR_NS;
+    reset_over    = 0;
+
+    // Access and reset
+    csr_begin(write, target, fresh);
+    while (csr_req !== 1'b1)
+      @(posedge core_clk);
+    reset_edge = cycle + 1 + offset;
+    csr_finish(value);
+    access_request_ns = csr_request_ns;
+    access_ack_ns     = csr_ack_ns;
+    access_done_ns    = $realtime;
+    if (!write)
+      check_read(value, target_before, reset_value(target), {name, ", the access across the reset"}, where);
+
+    // Next accesses at once, while the reset may still be on
+    read_checked(other, other_before, reset_value(other), register_name(other), where);
+    read_checked(REG_CTRL, ctrl_before, reset_value(REG_CTRL), "CTRL", where);
+    while (!reset_over)
+      @(posedge core_clk);
+    reset_known();
+
+    // The target after the reset
+    csr_read(target, value);
+    written_only = access_request_ns > reset_rise_ns;
+    reset_only   = !write || access_done_ns < reset_fall_ns;
+    if ((written_only && value !== fresh) || (reset_only && value !== reset_value(target)) ||
+        (!written_only && !reset_only && value !== fresh && value !== reset_value(target)))
+      fail($sformatf("register port %s: %s read %h after the reset, expected %s (%s request %0.3f ns, acknowledge %0.3f ns, core reset %0.3f to %0.3f ns)",
+                     where, name, value,
+                     written_only ? $sformatf("%h", fresh) :
+                     reset_only   ? $sformatf("%h", reset_value(target)) :
+                                    $sformatf("%h or %h", fresh, reset_value(target)),
+                     kind, access_request_ns, access_ack_ns, reset_fall_ns, reset_rise_ns));
+    else
+      known_value[target] = value;
+
+    // Write and read-back, then every register once more
+    fresh = fresh_value(other);
+    csr_write_register(other, fresh);
+    known_value[other] = fresh;
+    expect_register(other, fresh, $sformatf("%s written after the reset, %s", register_name(other), where));
+    expect_register(REG_CTRL, known_value[REG_CTRL], $sformatf("CTRL at the end, %s", where));
+    expect_register(target, known_value[target], $sformatf("%s at the end, %s", name, where));
+  endtask
+
+  task automatic run_csr_core_reset();
+    real         ratios [3];
+    logic [31:0] value;
+    int          span;
+    int          trials;
+    logic [7:0]  target;
+    logic [7:0]  other;
+    string       kind;
+
+    cycle_limit = 200000;
+    random_seed(26);
+    start_design();
+    reset_known();
+
+    // The read of PF_WINDOW whose acknowledge rises inside the reset, with a
+    // read of 0x02 on the pins after it, then a read of PF_SHARE
+    set_csr_ratio(3.0);
+    csr_scramble   = SCRAMBLE_FIXED;
+    csr_junk_write = 0;
+    csr_junk_addr  = 8'h02;
+    csr_junk_wdata = 32'd0;
+    for (int offset = 6; offset < 12; offset++)
+      port_reset_trial(0, REG_PF_WINDOW, REG_PF_SHARE, offset, 0,
+                       $sformatf("ratio 3.00, read at edge %0d, read of 02 after it", offset));
+
+    // Every edge of a read and of a write, at three clock ratios
+    csr_scramble = SCRAMBLE_RANDOM;
+    ratios = '{3.0, 3.37, 5.0};
+    trials = 0;
+    foreach (ratios[r]) begin
+      set_csr_ratio(ratios[r]);
+      csr_read(REG_STATUS, value);
+      span = int'(($realtime - csr_request_ns) / period_ns) + 4;
+      note($sformatf("register port at ratio %0.2f: reset swept over %0d edges", ratios[r], span));
+      for (int offset = 0; offset < span; offset++)
+        for (int write = 0; write < 2; write++) begin
+          target = ((offset + write) % 2 == 0) ? REG_PF_WINDOW : REG_PF_SHARE;
+          other  = (target == REG_PF_WINDOW) ? REG_PF_SHARE : REG_PF_WINDOW;
+          kind = write ? "write" : "read";
+          port_reset_trial(write[0], target, other, offset, 1,
+                           $sformatf("ratio %0.2f, %s at edge %0d", ratios[r], kind, offset));
+          trials++;
+        end
+    end
+    csr_scramble = SCRAMBLE_OFF;
+    set_csr_period(CSR_NOMINAL_NS);
+    note($sformatf("register port: %0d core resets inside an access", trials));
+    expect_register(REG_STATUS, 32'h5, "STATUS at the end");
+  endtask
+
+  // ==========================================================================
+  // Run: STATUS.IDLE around ray traffic
+  // ==========================================================================
+
+  real         status_request [$];
+  real         status_ack     [$];
+  logic [31:0] status_value   [$];
+
+  task automatic read_status();
+    logic [31:0] value;
+    csr_read(REG_STATUS, value);
+    status_request.push_back(csr_request_ns);
+    status_ack.push_back(csr_ack_ns);
+    status_value.push_back(value);
+  endtask
+
+  // Rays were inside from busy_from to busy_to (transfer edges), done rays
+  // waiting in their slots included. IDLE must read 0 when every core cycle
+  // of a read's window lies in that span, and 1 when the window lies wholly
+  // before it on an idle block. A window that meets either end may give
+  // either value, and one that holds the first transfer and reads 1 is
+  // counted.
+  int status_busy_reads;
+  int status_idle_reads;
+  int status_edge_ones;
+
+  task automatic judge_status(real busy_from, real busy_to, bit idle_before, string where);
+    for (int i = 0; i < status_value.size(); i++) begin
+      if (status_value[i][31:1] != 31'b10)
+        fail($sformatf("status %s: STATUS read %h, expected intake open and no invalidation", where,
+                       status_value[i]));
+      if (status_request[i] >= busy_from + period_ns && status_ack[i] <= busy_to - period_ns) begin
+        status_busy_reads++;
+        if (status_value[i][0])
+          fail($sformatf("status %s: IDLE read 1 with rays inside (request %0.3f ns, acknowledge %0.3f ns, rays inside from %0.3f to %0.3f ns)",
+                         where, status_request[i], status_ack[i], busy_from, busy_to));
+      end else if (idle_before && status_ack[i] <= busy_from - period_ns) begin
+        status_idle_reads++;
+        if (!status_value[i][0])
+          fail($sformatf("status %s: IDLE read 0 on an idle block (request %0.3f ns, acknowledge %0.3f ns, first ray in at %0.3f ns)",
+                         where, status_request[i], status_ack[i], busy_from));
+      end else if (status_value[i][0] && status_ack[i] > busy_from && status_request[i] < busy_from + period_ns) begin
+        status_edge_ones++;
+      end
+    end
+    status_request.delete();
+    status_ack.delete();
+    status_value.delete();
+  endtask
+
+  // IDLE must rise once the last ray has left and memory is quiet
+  task automatic expect_idle_status(string where);
+    logic [31:0] value;
+    int          reads;
+    while (memory_outstanding != 0)
+      @(posedge core_clk);
+    reads = 0;
+    do begin
+      csr_read(REG_STATUS, value);
+      reads++;
+    end while (value[0] !== 1'b1 && reads < 8);
+    if (value !== 32'h5)
+      fail($sformatf("status %s: STATUS read %h %0d reads after the last ray left, expected 5", where,
+                     value, reads));
+  endtask
+
+  localparam logic [PTR_BITS-1:0] IDLE_ROOT = 28'h7c00;
+
+  // First read of a series, begun lead edges before the event under test
+  task automatic status_lead(int lead);
+    csr_begin(0, REG_STATUS, 32'd0);
+    cycles(lead);
+  endtask
+
+  task automatic status_lead_finish();
+    logic [31:0] value;
+    csr_finish(value);
+    status_request.push_back(csr_request_ns);
+    status_ack.push_back(csr_ack_ns);
+    status_value.push_back(value);
+  endtask
+
+  // One ray into an idle block, offered lead edges after the first of the
+  // reads, which run back to back until it has left
+  task automatic idle_ray(logic [PTR_BITS-1:0] root, int lead, string where);
+    int id;
+    id = root_ray(root);
+    status_lead(lead);
+    queue_ray(id);
+    status_lead_finish();
+    while (rays_pending > 0)
+      read_status();
+    read_status();
+    judge_status(ray_in_ns, ray_out_ns, 1, where);
+    expect_idle_status(where);
+  endtask
+
+  // Finished rays held behind ray_out_ready, which rises lead edges after
+  // the first of the reads; the reads run back to back through the drain
+  task automatic held_drain(int count, int lead, string where);
+    int first;
+    first = next_id;
+    for (int i = 0; i < count; i++)
+      void'(root_ray(IDLE_ROOT));
+    sink_ready_percent = 0;
+    queue_range(first, count);
+    while (source_queue.size() != 0)
+      @(posedge core_clk);
+    for (int i = 0; i < count; i++)
+      while (visit_done[first + i] == 0 || ray_busy[first + i])
+        @(posedge core_clk);
+    cycles(30);
+    status_busy_reads = 0;
+    read_status();
+    status_lead(lead);
+    sink_ready_percent = 100;
+    status_lead_finish();
+    while (rays_pending > 0)
+      read_status();
+    judge_status(ray_in_ns, ray_out_ns, 0, where);
+    if (status_busy_reads < 2)
+      fail($sformatf("status %s: only %0d reads fell wholly inside the drain", where, status_busy_reads));
+    expect_idle_status(where);
+  endtask
+
+  task automatic run_status_idle();
+    int  span;
+    int  counts [3];
+    int  sweep_counts [2];
+    real ratios [2];
+    logic [31:0] value;
+    cycle_limit = 200000;
+    start_design();
+    status_busy_reads = 0;
+    status_idle_reads = 0;
+    status_edge_ones  = 0;
+
+    // A single ray, on a cached root and on cold roots, at every offset of
+    // the read schedule
+    leaf_root(IDLE_ROOT, 28'h640000);
+    run_one(root_ray(IDLE_ROOT));
+    set_csr_ratio(3.0);
+    csr_read(REG_STATUS, value);
+    span = int'((csr_ack_ns - csr_request_ns) / period_ns) + 4;
+    for (int lead = 0; lead < 2 * span; lead++)
+      idle_ray(IDLE_ROOT, lead, $sformatf("single ray, cached root, lead %0d", lead));
+    for (int lead = 0; lead < 2 * span; lead++) begin
+      leaf_root(IDLE_ROOT + PTR_BITS'(16 * (lead + 1)), 28'h650000 + PTR_BITS'(2 * lead));
+      idle_ray(IDLE_ROOT + PTR_BITS'(16 * (lead + 1)), lead, $sformatf("single ray, cold root, lead %0d", lead));
+    end
+    note($sformatf("status: single rays judged on %0d reads with the ray inside and %0d before it", status_busy_reads,
+                   status_idle_reads));
+    note($sformatf("status: %0d reads of IDLE 1 had the ray's transfer inside their window (not judged)",
+                   status_edge_ones));
+
+    // Rays finished behind a low ray_out_ready, released at every offset of
+    // the read schedule, then larger sets. At the nominal csr_clk a read
+    // lasts about as long as the drain of 20 rays, so that sweep holds 40.
+    ratios = '{3.0, CSR_NOMINAL_NS / period_ns};
+    sweep_counts = '{20, 40};
+    counts = '{63, 128, 200};
+    foreach (ratios[r]) begin
+      set_csr_ratio(ratios[r]);
+      csr_read(REG_STATUS, value);
+      span = int'((csr_ack_ns - csr_request_ns) / period_ns) + 4;
+      for (int lead = 0; lead < span; lead++)
+        held_drain(sweep_counts[r], lead, $sformatf("%0d rays held, ratio %0.2f, lead %0d", sweep_counts[r],
+                                                    ratios[r], lead));
+      foreach (counts[c])
+        held_drain(counts[c], span / 2, $sformatf("%0d rays held, ratio %0.2f", counts[c], ratios[r]));
+    end
+    set_csr_period(CSR_NOMINAL_NS);
+    check_idle(1);
+  endtask
+
+  // ==========================================================================
   // Start and run selection
   // ==========================================================================
 
@@ -2086,20 +2501,27 @@ module trs_tb;
     cycles(10);
   endtask
 
-  initial begin
+  // Both resets and a clean bench before the next test of a list. The
+  // failures found so far are kept.
+  task automatic restart_design();
+    int failures;
+    report_run();
+    $assertoff;
+    #(period_ns * 0.3);
     core_rst_n = 1'b0;
     csr_rst_n  = 1'b0;
-    // Gate-level runs start every flop at a random value, and a slice's own
-    // reset follows the top's by two cycles, so the design's assertions are
-    // checked from the end of the first reset on (start_design).
-    $assertoff;
-    cycle_limit = 100000;
+    failures = fail_count;
     clear_tables();
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "none";
-      fail("no +test given");
-      finish_run();
-    end
+    fail_count = failures;
+    node_lines.delete();
+    next_id = 0;
+    csr_period_ns = 10.0;
+    run_start = cycle;
+    last_progress = cycle;
+  endtask
+
+  task automatic run_test(string name);
+    test_name = name;
     note($sformatf("run %s", test_name));
     case (test_name)
       "workload":     run_workload();
@@ -2114,8 +2536,44 @@ module trs_tb;
       "invalidate_slots": run_invalidate_slots();
       "backpressure": run_backpressure();
       "registers":    run_registers();
+      "csr_core_reset": run_csr_core_reset();
+      "status_idle":  run_status_idle();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  initial begin
+    string list;
+    string names [$];
+    int    from;
+    core_rst_n = 1'b0;
+    csr_rst_n  = 1'b0;
+    // Gate-level runs start every flop at a random value, and a slice's own
+    // reset follows the top's by two cycles, so the design's assertions are
+    // checked from the end of the first reset on (start_design).
+    $assertoff;
+    cycle_limit = 100000;
+    run_start = 0;
+    clear_tables();
+    if (!$value$plusargs("test=%s", list)) begin
+      test_name = "none";
+      fail("no +test given");
+      finish_run();
+    end
+
+    // Sign-off takes at most twelve runs, so a run may list several tests,
+    // separated by commas, which follow each other from their own resets
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0)
+        restart_design();
+      run_test(names[i]);
+    end
     finish_run();
   end
 
