@@ -74,12 +74,13 @@ clean-kit:
 # Synthesis
 # ============================================================================
 
-# Each level hashes only the RTL files that its design file lists.
+# Each level hashes only the RTL files that its design file lists, and the
+# list itself, so that a change of the testbench's settings there leaves it.
 SYNTH_SOURCES = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(LEVEL).json)
-SYNTH_INPUTS  = flow/synth.tcl designs/$(LEVEL).json $(SYNTH_SOURCES) $(KIT_DIR)/kit.stamp
+SYNTH_INPUTS  = flow/synth.tcl $(SYNTH_SOURCES) $(KIT_DIR)/kit.stamp
 
 synth: kit
-	$(call stamped,synth $(LEVEL),$(BUILD)/$(LEVEL)/1_synth.stamp,$(SYNTH_INPUTS),$(LEVEL) $(ABC_DELAY),\
+	$(call stamped,synth $(LEVEL),$(BUILD)/$(LEVEL)/1_synth.stamp,$(SYNTH_INPUTS),$(LEVEL) $(ABC_DELAY) $(SYNTH_SOURCES),\
 	    LEVEL=$(LEVEL) BUILD_DIR=$(BUILD)/$(LEVEL) $(YOSYS) -q -c flow/synth.tcl -l $(BUILD)/$(LEVEL)/1_synth.log > /dev/null)
 	@sed -n '/^Summary/,$$p' $(BUILD)/$(LEVEL)/1_synth.stat
 
