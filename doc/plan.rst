@@ -1371,7 +1371,10 @@ of the box test, memory, ray source, ray sink and register initiator. It
 checks every dispatch against the reference traversal (the ray, its visit
 order, the line contents, the effective tmax and the depth), every ray result
 against the reference model, the counters, the link protocols and the port
-values during each reset. Its twelve runs are selected by ``+test``.
+values during each reset. Its fourteen tests are selected by ``+test``, which
+also takes a list separated by commas, each test started from both resets.
+Sign-off runs at most twelve, so review_slice and review_cache share one run, as
+do invalidate and invalidate_slots.
 
 ================  ===========================================================================
 Run               Stimulus
@@ -1405,6 +1408,12 @@ backpressure      Memory ready one cycle in eight, fill jitter, a slow sink and 
                   for 6,000 cycles
 registers         Reset values, writes, read-only and unmapped addresses, counter clear, and
                   the throttle with a share of 0
+csr_core_reset    A core reset of 8 cycles at every core edge of a register read and write, at
+                  ``csr_clk`` periods of 3, 3.37 and 5 core periods, with other commands on
+                  the pins once ``csr_ack`` is seen, each followed by reads of other registers
+                  and a write read back
+status_idle       STATUS read back to back around single rays offered to an idle block and
+                  around 20 to 200 finished rays released from behind a low ``ray_out_ready``
 ================  ===========================================================================
 
 17.2 Results
