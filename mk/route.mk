@@ -64,7 +64,10 @@ FINAL_INPUTS_trs_top    = $(BUILD)/trs_slice/6_final.stamp $(BUILD)/trs_slice/6_
 
 # The top balances its registers to the slice's mean insertion.
 CTS_INPUTS_trs_top      = flow/cts_slices.tcl $(BUILD)/trs_slice/5_1_cts.latency.tcl
-CLOCK_PORTS            ?= core_clk
+# The top's register port tree is held to the same trunk layers as its core tree.
+CLOCK_PORTS_trs_slice   = core_clk
+CLOCK_PORTS_trs_top     = core_clk csr_clk
+CLOCK_PORTS            ?= $(CLOCK_PORTS_$(LEVEL))
 PIN_ACCESS_UM          ?= 0.5
 
 export CTS_INPUT TRUNK_LAYERS PYTHON
@@ -117,12 +120,12 @@ final: $(FINAL_NEEDS)
 # Clock layers
 # ============================================================================
 
-# $(call check_clock_layers,DATABASE,TRUNK_LAYERS,REPORT,LOG)
-check_clock_layers = DB=$(1) TRUNK_LAYERS="$(2)" CLOCK_PORTS="$(CLOCK_PORTS)" PIN_ACCESS_UM=$(PIN_ACCESS_UM) REPORT=$(3) \
+# $(call check_clock_layers,DATABASE,TRUNK_LAYERS,REPORT,LOG,CLOCK_PORTS)
+check_clock_layers = DB=$(1) TRUNK_LAYERS="$(2)" CLOCK_PORTS="$(5)" PIN_ACCESS_UM=$(PIN_ACCESS_UM) REPORT=$(3) \
     $(OPENROAD) -no_init -exit scripts/check_clock_layers.tcl > $(4) 2>&1
 
 check-clock-layers: final
-	@$(call check_clock_layers,$(PNR_DIR)/6_final.odb,$(TRUNK_LAYERS),$(PNR_DIR)/6_final.clock_layers.rpt,$(PNR_DIR)/check_clock_layers.log); \
+	@$(call check_clock_layers,$(PNR_DIR)/6_final.odb,$(TRUNK_LAYERS),$(PNR_DIR)/6_final.clock_layers.rpt,$(PNR_DIR)/check_clock_layers.log,$(CLOCK_PORTS)); \
 	status=$$?; \
 	grep -E '^(PASS|FAIL|NOTE)' $(PNR_DIR)/check_clock_layers.log; \
 	grep -q '^CLOCK LAYER CHECK PASSED' $(PNR_DIR)/check_clock_layers.log && [ $$status -eq 0 ] || { \
@@ -146,7 +149,7 @@ test-check-clock-layers:
 	    if [ $$case = database ]; then db=$(CLOCK_LAYERS_TEST_DIR)/low_trunk.odb; layers="$(TRUNK_LAYERS_trs_slice)"; \
 	    else db=$(BUILD)/trs_slice/6_final.odb; layers="$(TRUNK_LAYERS_trs_top)"; fi; \
 	    log=$(CLOCK_LAYERS_TEST_DIR)/$$case.log; \
-	    if $(call check_clock_layers,$$db,$$layers,$(CLOCK_LAYERS_TEST_DIR)/$$case.rpt,$$log); then \
+	    if $(call check_clock_layers,$$db,$$layers,$(CLOCK_LAYERS_TEST_DIR)/$$case.rpt,$$log,$(CLOCK_PORTS_trs_slice)); then \
 	        echo "test-check-clock-layers: FAIL, the $$case case passed the check"; exit 1; \
 	    fi; \
 	    grep -q "$$1" $$log || { echo "test-check-clock-layers: FAIL, the $$case case did not report '$$1'"; tail -5 $$log; exit 1; }; \

@@ -63,36 +63,40 @@ proc output_net {inst} {
   return ""
 }
 
-# Every net reached from the clock ports through repeaters and clock gates
-set queue {}
+# Every net reached from each clock port through repeaters and clock gates
+set clock_nets [dict create]
+set port_nets [dict create]
 foreach name $clock_ports {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "clock port $name not found"
   }
-  lappend queue [$bterm getNet]
-}
-set clock_nets [dict create]
-while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[dict exists $clock_nets [$net getName]]} {
-    continue
-  }
-  dict set clock_nets [$net getName] $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ([is_repeater $inst] || [is_clock_gate $inst])} {
-      set next [output_net $inst]
-      if {$next ne ""} {
-        lappend queue $next
+  set queue [list [$bterm getNet]]
+  set reached [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $reached [$net getName]]} {
+      continue
+    }
+    dict set reached [$net getName] 1
+    dict set clock_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([is_repeater $inst] || [is_clock_gate $inst])} {
+        set next [output_net $inst]
+        if {$next ne ""} {
+          lappend queue $next
+        }
       }
     }
   }
+  dict set port_nets $name [dict keys $reached]
 }
 
 # Trunk nets: driven by a repeater, with repeaters as every load
 set trunk_nets {}
+set trunk_names [dict create]
 set leaf_count 0
 dict for {name net} $clock_nets {
   set driver ""
@@ -110,8 +114,18 @@ dict for {name net} $clock_nets {
   }
   if {$driver ne "" && [is_repeater $driver] && $loads > 0 && $loads == $repeater_loads} {
     lappend trunk_nets $net
+    dict set trunk_names $name 1
   } else {
     incr leaf_count
+  }
+}
+set port_trunks [dict create]
+dict for {name nets} $port_nets {
+  dict set port_trunks $name 0
+  foreach net $nets {
+    if {[dict exists $trunk_names $net]} {
+      dict incr port_trunks $name
+    }
   }
 }
 if {[llength $trunk_nets] == 0} {
@@ -214,6 +228,10 @@ puts $channel [format "%-22s %8d" "trunk nets" [llength $trunk_nets]]
 puts $channel [format "%-22s %8d" "leaf and root nets" $leaf_count]
 puts $channel [format "%-22s %8d" "unrouted trunk nets" [llength $unrouted]]
 puts $channel [format "%-22s %8d" "shapes below" [llength $findings]]
+puts $channel "\nNets by clock port"
+foreach name $clock_ports {
+  puts $channel [format "%-12s %8d clock nets %8d trunk nets" $name [llength [dict get $port_nets $name]] [dict get $port_trunks $name]]
+}
 puts $channel "\nTrunk wire by layer"
 foreach name [lsort [dict keys $layer_um]] {
   puts $channel [format "%-8s %10.1f um" $name [dict get $layer_um $name]]
@@ -224,6 +242,9 @@ if {[llength $findings] > 0} {
 }
 close $channel
 
+foreach name $clock_ports {
+  puts [format "NOTE: %s reaches %d clock nets, %d of them trunk nets" $name [llength [dict get $port_nets $name]] [dict get $port_trunks $name]]
+}
 puts [format "NOTE: %d trunk nets, %.1f um of trunk wire checked" [llength $trunk_nets] $checked_um]
 if {[llength $unrouted] > 0} {
   fail "[llength $unrouted] trunk nets have no wires: [lrange $unrouted 0 9]"

@@ -112,7 +112,7 @@ targets:
 | `make flat-timing`, `make flat-clock` | flat timing of the top with both netlists and each slice copy's parasitics, every corner, and the flat clock insertion and skew |
 | `make cell-classes-slice`, `make cell-classes-top` | the placed cells of a level by class (logic, repair buffers, hold cells, clock tree, scan, taps and fillers, macros) from its routed database, or from `CELL_CLASS_DB=...` |
 | `make check-utilization`, `make check-slvt` | utilization of the outline and of each region, and the SLVT share per level and in total |
-| `make check-clock-layers-slice`, `make check-clock-layers-top` | no clock trunk wire below its layers outside pin access |
+| `make check-clock-layers-slice`, `make check-clock-layers-top` | no clock trunk wire below its layers outside pin access (the top's `core_clk` and `csr_clk` trees) |
 | `make xcheck` | four-state simulation of the top after reset in Icarus |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlists, SPEF, self-contained SDC) in `build/views`, from the routed databases, each level checked against its database; it stops when a level is not routed (`make layouts` routes both) |
 | `make check-views` | compares the views in `build/views` with the routed databases again |
