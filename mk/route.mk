@@ -73,8 +73,9 @@ PIN_ACCESS_UM          ?= 0.5
 export CTS_INPUT TRUNK_LAYERS PYTHON
 
 .PHONY: cts route eco eco-extracted eco-patch final route-trial picture-final check-clock-layers test-check-clock-layers \
+        check-clock-transition test-check-clock-transition \
         cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice final-slice check-clock-layers-slice \
-        cts-top route-top final-top check-clock-layers-top
+        check-clock-transition-slice cts-top route-top final-top check-clock-layers-top check-clock-transition-top
 
 # ============================================================================
 # Stages of one level
@@ -159,13 +160,76 @@ test-check-clock-layers:
 	@echo "test-check-clock-layers: PASS"
 
 # ============================================================================
+# Clock-net transition
+# ============================================================================
+
+# The timer ignores set_max_transition -clock_path, so the 60 ps limit on the
+# clock nets at SS_aged is judged here on the routed layout and its SPEF. A
+# database without a SPEF, such as a tree database, is timed on placement's
+# estimate only with CLOCK_TRANSITION_PLACEMENT=1.
+CLOCK_TRANSITION_DB        ?= $(PNR_DIR)/6_final.odb
+CLOCK_TRANSITION_SPEF      ?= $(PNR_DIR)/6_final.spef
+CLOCK_TRANSITION_PLACEMENT ?= 0
+CLOCK_TRANSITION_LIMIT      = 60
+CLOCK_TRANSITION_SLICE_LIB ?= $(BUILD)/trs_slice/trs_slice_SS_aged.lib
+CLOCK_TRANSITION_LIBS_trs_top = $(CLOCK_TRANSITION_SLICE_LIB)
+CLOCK_TRANSITION_NEEDS      = $(if $(filter $(PNR_DIR)/6_final.odb,$(CLOCK_TRANSITION_DB)),final)
+
+# $(call check_clock_transition,DATABASE,SPEF,SDC,LIBS,REPORT,LOG,PLACEMENT)
+check_clock_transition = DB=$(1) SPEF=$(2) SDC=$(3) EXTRA_LIBS="$(4)" REPORT=$(5) PLACEMENT_PARASITICS=$(7) \
+    LIMIT_PS=$(CLOCK_TRANSITION_LIMIT) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+    $(OPENROAD) -no_init -exit scripts/check_clock_transition.tcl > $(6) 2>&1
+
+check-clock-transition: $(CLOCK_TRANSITION_NEEDS)
+	@$(call check_clock_transition,$(CLOCK_TRANSITION_DB),$(CLOCK_TRANSITION_SPEF),constraints/$(LEVEL).func.sdc,$(CLOCK_TRANSITION_LIBS_$(LEVEL)),$(PNR_DIR)/clock_transition.rpt,$(PNR_DIR)/check_clock_transition.log,$(CLOCK_TRANSITION_PLACEMENT)); \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE)' $(PNR_DIR)/check_clock_transition.log; \
+	grep -q '^CLOCK TRANSITION CHECK PASSED' $(PNR_DIR)/check_clock_transition.log && [ $$status -eq 0 ] || { \
+	    echo "check-clock-transition: $(LEVEL) FAILED"; tail -3 $(PNR_DIR)/check_clock_transition.log; exit 1; }
+	@echo "check-clock-transition: $(LEVEL) passed, report in $(PNR_DIR)/clock_transition.rpt"
+
+# The check must reject a gated leaf loaded far beyond its buffer, a second
+# clock that reaches no register and a missing SPEF. The case is a small
+# netlist with hand-written parasitics, so the test needs no layout.
+CLOCK_TRANSITION_TEST_DIR  = $(BUILD)/test-check-clock-transition
+CLOCK_TRANSITION_CASE      = tests/cases/clock_transition_leaf
+CLOCK_TRANSITION_MESSAGES ?= 'FAIL: 3 clock pins over 60 ps, worst [0-9.]* ps at leaf_reg[01]/CLK' \
+                             'FAIL: clock csr_clk reaches no register, latch, macro or block clock pin' \
+                             "FAIL: SPEF '.*/missing.spef' cannot be read"
+
+test-check-clock-transition: kit
+	@mkdir -p $(CLOCK_TRANSITION_TEST_DIR)
+	@OUT=$(CLOCK_TRANSITION_TEST_DIR)/leaf.odb $(OPENROAD) -no_init -exit $(CLOCK_TRANSITION_CASE).tcl \
+	    > $(CLOCK_TRANSITION_TEST_DIR)/case.log 2>&1 \
+	    || { echo "test-check-clock-transition: FAIL, the case database was not written"; tail -5 $(CLOCK_TRANSITION_TEST_DIR)/case.log; exit 1; }
+	@set -- $(CLOCK_TRANSITION_MESSAGES); \
+	for case in heavy_leaf idle_clock missing; do \
+	    spef=tests/cases/clock_transition_heavy_leaf.spef; sdc=$(CLOCK_TRANSITION_CASE).sdc; \
+	    case $$case in \
+	        idle_clock) sdc=tests/cases/clock_transition_idle_clock.sdc ;; \
+	        missing)    spef=$(CLOCK_TRANSITION_TEST_DIR)/missing.spef ;; \
+	    esac; \
+	    log=$(CLOCK_TRANSITION_TEST_DIR)/$$case.log; \
+	    if $(call check_clock_transition,$(CLOCK_TRANSITION_TEST_DIR)/leaf.odb,$$spef,$$sdc,,$(CLOCK_TRANSITION_TEST_DIR)/$$case.rpt,$$log,0); then \
+	        echo "test-check-clock-transition: FAIL, the $$case case passed the check"; exit 1; \
+	    fi; \
+	    grep -q "$$1" $$log && grep -q '^CLOCK TRANSITION CHECK FAILED' $$log || { \
+	        echo "test-check-clock-transition: FAIL, the $$case case did not report '$$1'"; tail -5 $$log; exit 1; }; \
+	    echo "test-check-clock-transition: the $$case case failed the check as expected"; \
+	    shift; \
+	done
+	@echo "test-check-clock-transition: PASS"
+
+test: test-check-clock-transition
+
+# ============================================================================
 # Per-level names
 # ============================================================================
 
-cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice final-slice check-clock-layers-slice:
+cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice final-slice check-clock-layers-slice check-clock-transition-slice:
 	$(MAKE) --no-print-directory $(patsubst %-slice,%,$@) LEVEL=trs_slice
 
-cts-top route-top final-top check-clock-layers-top:
+cts-top route-top final-top check-clock-layers-top check-clock-transition-top:
 	$(MAKE) --no-print-directory $(patsubst %-top,%,$@) LEVEL=trs_top
 
 # ============================================================================

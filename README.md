@@ -91,7 +91,8 @@ The test command is:
 
 It runs the project's own checks and their failing cases (the grade's kit script on a broken Liberty table,
 the four-state check after reset, the documents' build, the bump script on a grid without VSS straps, the
-cell class report on a cell of no class and on a DEF that cannot be read). Other
+cell class report on a cell of no class and on a DEF that cannot be read, the clock-net transition check on a
+small netlist with an overloaded gated leaf, a clock without registers and a missing SPEF). Other
 targets:
 
 | Command | What it does |
@@ -113,6 +114,7 @@ targets:
 | `make cell-classes-slice`, `make cell-classes-top` | the placed cells of a level by class (logic, repair buffers, hold cells, clock tree, scan, taps and fillers, macros) from its routed database, or from `CELL_CLASS_DB=...` |
 | `make check-utilization`, `make check-slvt` | utilization of the outline and of each region, and the SLVT share per level and in total |
 | `make check-clock-layers-slice`, `make check-clock-layers-top` | no clock trunk wire below its layers outside pin access (the top's `core_clk` and `csr_clk` trees) |
+| `make check-clock-transition-slice`, `make check-clock-transition-top` | every pin of every clock network at 60 ps or less at SS_aged on the routed layout and its SPEF (the top with the routed slice's timing view); `CLOCK_TRANSITION_DB=...` names another database, and `CLOCK_TRANSITION_PLACEMENT=1` times one without a SPEF on placement's estimate, which the report states |
 | `make xcheck` | four-state simulation of the top after reset in Icarus |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlists, SPEF, self-contained SDC) in `build/views`, from the routed databases, each level checked against its database; it stops when a level is not routed (`make layouts` routes both) |
 | `make check-views` | compares the views in `build/views` with the routed databases again |
