@@ -12,6 +12,16 @@ SCAN_SIM_DIR       = $(BUILD)/scan_sim
 SCAN_BREAK_CHAIN  ?= 3
 SCAN_SIM_LEVELS    = $(if $(filter trs_top,$(LEVEL)),trs_slice trs_top,trs_slice)
 
+# Sign-off shifts the routed netlists, with the tree, hold and repair cells.
+# The scan stage's database (4_3_scan) needs only the flow through scan, so
+# the broken-chain test uses it unless SCAN_TEST_STAGE says otherwise.
+SCAN_SIM_STAGE    ?= 6_final
+SCAN_TEST_STAGE   ?= 4_3_scan
+SCAN_STAGE_TARGET_4_3_scan = scan
+SCAN_STAGE_TARGET_5_1_cts  = cts
+SCAN_STAGE_TARGET_5_2_route = route
+SCAN_STAGE_TARGET_6_final  = final
+
 .PHONY: scan scan-slice scan-top scan-sim scan-sim-slice scan-sim-top test-scan-sim scan-hops
 
 # ============================================================================
@@ -45,10 +55,18 @@ scan-top:
 # Scan shift simulation
 # ============================================================================
 
-# The top is simulated with its slices' scanned netlists linked in.
+# The top is simulated with its slices' netlists of the same stage linked in.
+# A stage after the scan stage must keep its chains, which scan_shift.sh
+# traces again through the hold and repair cells.
+# $(call scan_stage_build,STAGE)
+scan_stage_build = for level in $(SCAN_SIM_LEVELS); do \
+        $(MAKE) --no-print-directory $(or $(SCAN_STAGE_TARGET_$(1)),$(error no make target writes $(1).odb)) LEVEL=$$level || exit 1; \
+    done
+
 scan-sim:
-	@for level in $(SCAN_SIM_LEVELS); do $(MAKE) --no-print-directory scan LEVEL=$$level || exit 1; done
-	THREADS=$(SCAN_THREADS) scripts/scan_shift.sh -level $(LEVEL) -build $(BUILD) -out $(SCAN_SIM_DIR)/$(LEVEL)
+	@$(call scan_stage_build,$(SCAN_SIM_STAGE))
+	THREADS=$(SCAN_THREADS) scripts/scan_shift.sh -level $(LEVEL) -stage $(SCAN_SIM_STAGE) -build $(BUILD) \
+	    -out $(SCAN_SIM_DIR)/$(LEVEL)_$(SCAN_SIM_STAGE)
 
 scan-sim-slice:
 	$(MAKE) --no-print-directory scan-sim LEVEL=trs_slice
@@ -58,12 +76,15 @@ scan-sim-top:
 
 # The simulation must fail on a copy of the netlist in which one flop of
 # chain $(SCAN_BREAK_CHAIN) takes its scan input from a constant, and only on
-# that chain.
+# that chain. The trace must reject a chain list in which the first two flops
+# of chain 0 are exchanged.
+SCAN_ORDER_MESSAGE ?= 'chain 0 position 1: flop .* in the scan stage, flop .* now'
+
 test-scan-sim:
-	@for level in $(SCAN_SIM_LEVELS); do $(MAKE) --no-print-directory scan LEVEL=$$level || exit 1; done
+	@$(call scan_stage_build,$(SCAN_TEST_STAGE))
 	@log=$(SCAN_SIM_DIR)/$(LEVEL)_broken.log; \
-	if THREADS=$(SCAN_THREADS) scripts/scan_shift.sh -level $(LEVEL) -build $(BUILD) -out $(SCAN_SIM_DIR)/$(LEVEL)_broken \
-	    -break $(SCAN_BREAK_CHAIN) > $$log 2>&1; then \
+	if THREADS=$(SCAN_THREADS) scripts/scan_shift.sh -level $(LEVEL) -stage $(SCAN_TEST_STAGE) -build $(BUILD) \
+	    -out $(SCAN_SIM_DIR)/$(LEVEL)_broken -break $(SCAN_BREAK_CHAIN) > $$log 2>&1; then \
 	    echo "test-scan-sim: FAIL, the simulation passed with chain $(SCAN_BREAK_CHAIN) broken"; exit 1; \
 	fi; \
 	grep -q "^scan-sim: chain $(SCAN_BREAK_CHAIN) broken" $$log || { \
@@ -74,6 +95,19 @@ test-scan-sim:
 	    echo "test-scan-sim: FAIL, other chains failed too:"; grep "^SCAN" $$log; exit 1; }; \
 	echo "test-scan-sim: PASS, the simulation failed on the broken chain alone:"; \
 	grep -E "^scan-sim: chain|^SCAN chain $(SCAN_BREAK_CHAIN):|^SCAN SHIFT" $$log
+	@mkdir -p $(SCAN_SIM_DIR)/$(LEVEL)_order
+	@dir=$(SCAN_SIM_DIR)/$(LEVEL)_order; \
+	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == 0 && ($$2 == 1 || $$2 == 2)) name[$$2] = $$4; next } \
+	    $$1 == 0 && $$2 == 1 { $$4 = name[2] } $$1 == 0 && $$2 == 2 { $$4 = name[1] } { print }' \
+	    $(PNR_DIR)/4_3_scan.chain_list $(PNR_DIR)/4_3_scan.chain_list > $$dir/exchanged.chain_list; \
+	if DB=$(PNR_DIR)/$(SCAN_TEST_STAGE).odb CHAIN_LIST=$$dir/exchanged.chain_list OUT=$$dir/traced.chain_list \
+	    $(OPENROAD) -no_init -exit scripts/scan_trace.tcl > $$dir/trace.log 2>&1; then \
+	    echo "test-scan-sim: FAIL, the trace accepted two exchanged flops"; exit 1; \
+	fi; \
+	grep -q $(SCAN_ORDER_MESSAGE) $$dir/trace.log || { \
+	    echo "test-scan-sim: FAIL, the trace did not report $(SCAN_ORDER_MESSAGE):"; tail -5 $$dir/trace.log; exit 1; }; \
+	echo "test-scan-sim: PASS, the trace rejected two exchanged flops:"; \
+	grep -m 1 "position 1:" $$dir/trace.log
 
 # ============================================================================
 # Hold cells and scan hops

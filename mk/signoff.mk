@@ -14,7 +14,7 @@ SIGNOFF_SUMMARY  = $(SIGNOFF_DIR)/summary.txt
 # Own checks run after the sign-off of both levels, each on its own even when
 # an earlier one fails, so that the summary lists every miss.
 OWN_CHECKS      ?= check-floorplan check-clock-layers-slice check-clock-layers-top \
-                   check-clock-transition-slice check-clock-transition-top scan-sim \
+                   check-clock-transition-slice check-clock-transition-top scan-sim-slice scan-sim-top \
                    xcheck flat-timing flat-clock check-utilization check-slvt
 
 .PHONY: layouts signoff-slice signoff-top own-checks signoff

@@ -9,13 +9,15 @@ level=trs_slice
 build=build
 out_dir=""
 break_chain=""
+stage=4_3_scan
 while [ $# -gt 0 ]; do
     case "$1" in
         -level) level=$2; shift 2 ;;
         -build) build=$2; shift 2 ;;
         -out)   out_dir=$2; shift 2 ;;
         -break) break_chain=$2; shift 2 ;;
-        *)      echo "usage: scan_shift.sh [-level trs_slice|trs_top] [-build DIR] [-out DIR] [-break CHAIN]"; exit 2 ;;
+        -stage) stage=$2; shift 2 ;;
+        *)      echo "usage: scan_shift.sh [-level trs_slice|trs_top] [-stage 4_3_scan|6_final|...] [-build DIR] [-out DIR] [-break CHAIN]"; exit 2 ;;
     esac
 done
 out_dir=${out_dir:-$build/scan_sim/$level}
@@ -38,9 +40,8 @@ case $level in
     *)         fail "unknown level $level" ;;
 esac
 for part in $levels; do
-    for file in 4_3_scan.odb 4_3_scan.chain_list; do
-        [ -f $build/$part/$file ] || fail "no $build/$part/$file, run 'make scan LEVEL=$part' first"
-    done
+    [ -f $build/$part/4_3_scan.chain_list ] || fail "no $build/$part/4_3_scan.chain_list, run 'make scan LEVEL=$part' first"
+    [ -f $build/$part/$stage.odb ] || fail "no $build/$part/$stage.odb"
 done
 [ -f $bench ] || fail "no $bench"
 
@@ -49,12 +50,31 @@ mkdir -p $out_dir
 start=$(date +%s)
 
 # ============================================================================
+# Chain lists
+# ============================================================================
+
+# A later stage must keep the scan stage's chains. Its own trace, through the
+# hold and repair cells, gives the lists that the bench is built from.
+declare -A chain_list
+for part in $levels; do
+    chain_list[$part]=$build/$part/4_3_scan.chain_list
+    [ $stage = 4_3_scan ] && continue
+    DB=$build/$part/$stage.odb CHAIN_LIST=$build/$part/4_3_scan.chain_list OUT=$out_dir/$part.chain_list \
+        openroad -no_init -exit scripts/scan_trace.tcl > $out_dir/trace_$part.log 2>&1
+    status=$?
+    grep "^scan-sim:" $out_dir/trace_$part.log | sed "s/^scan-sim: /scan-sim: $part: /"
+    [ $status -eq 0 ] && grep -q "^scan-sim: every chain keeps" $out_dir/trace_$part.log \
+        || fail "the chains of $part in $stage.odb do not match the scan stage's (see $out_dir/trace_$part.log)"
+    chain_list[$part]=$out_dir/$part.chain_list
+done
+
+# ============================================================================
 # Netlists
 # ============================================================================
 
 netlists=""
 for part in $levels; do
-    echo "read_db $build/$part/4_3_scan.odb
+    echo "read_db $build/$part/$stage.odb
 write_verilog $out_dir/$part.v" > $out_dir/write_$part.tcl
     openroad -no_init -exit $out_dir/write_$part.tcl > $out_dir/write_$part.log 2>&1 \
         || { tail -5 $out_dir/write_$part.log; fail "write_verilog of $part"; }
@@ -65,7 +85,7 @@ done
 # takes its scan input from a constant.
 if [ -n "$break_chain" ]; then
     victim=$(awk -F'\t' -v chain=$break_chain '$1 == chain && $3 == "flop" { name[++count] = $4 }
-        END { if (count > 0) print name[int((count + 1) / 2)] }' $build/$level/4_3_scan.chain_list)
+        END { if (count > 0) print name[int((count + 1) / 2)] }' ${chain_list[$level]})
     [ -n "$victim" ] || fail "chain $break_chain of $level holds no flop"
     awk -v victim="$victim" '
         $1 ~ /^SDFH/ && ($2 == victim || $2 == "\\" victim) { inside = 1 }
@@ -113,7 +133,7 @@ module $cell (CLK, ENA, SE, GCLK);
 endmodule
 EOF
 done
-for cell in $(cat $netlists | awk '$1 ~ /^TAPCELL/ { print $1 }' | sort -u); do
+for cell in $(cat $netlists | awk '$1 ~ /^(TAPCELL|FILLER|DECAP)/ { print $1 }' | sort -u); do
     echo "module $cell (); endmodule" >> $out_dir/cells.v
 done
 
@@ -124,7 +144,7 @@ done
 # Length and inversions of each chain, with the chains of the blocks that a
 # top chain runs through added from that block's own list
 awk -F'\t' -v level=$level '
-    FNR == 1 { part = (FILENAME ~ /trs_slice/) ? "trs_slice" : "trs_top"; next }
+    FNR == 1 { next }
     {
         key = part SUBSEP $1
         if ($3 == "flop") flops[key]++
@@ -159,7 +179,7 @@ awk -F'\t' -v level=$level '
         printf "};\nlocalparam bit ON_CSR_CLK [CHAINS] = '"'"'{"
         for (chain = 0; chain < chains; chain++) printf "%s%d", chain ? ", " : "", clock[level SUBSEP chain] == "csr_clk"
         printf "};\n"
-    }' $(for part in $levels; do echo $build/$part/4_3_scan.chain_list; done) > $out_dir/scan_chains.svh \
+    }' $(for part in $levels; do echo part=$part ${chain_list[$part]}; done) > $out_dir/scan_chains.svh \
     || fail "the chain lists of $levels do not resolve"
 
 # ============================================================================
@@ -168,7 +188,7 @@ awk -F'\t' -v level=$level '
 
 defines=""
 [ $level = trs_top ] && defines="+define+SCAN_TOP"
-echo "scan-sim: Verilator on $levels"
+echo "scan-sim: Verilator on $levels from $stage.odb"
 verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
     --top-module trs_scan_tb -Mdir $out_dir/obj +incdir+$out_dir $defines \
     $bench $netlists $out_dir/cells.v $out_dir/macros.v > $out_dir/build.log 2>&1 \
@@ -179,4 +199,4 @@ status=$?
 grep "^SCAN" $out_dir/sim.log
 [ $status -eq 124 ] && fail "the simulation ran past 20 minutes"
 grep -q "^SCAN SHIFT PASSED" $out_dir/sim.log && [ $status -eq 0 ] || fail "see $out_dir/sim.log"
-echo "scan-sim: PASS, $level in $(( $(date +%s) - start )) s"
+echo "scan-sim: PASS, $level from $stage.odb in $(( $(date +%s) - start )) s"

@@ -101,7 +101,7 @@ targets:
 | `make synth LEVEL=trs_slice` | synthesis of one level |
 | `make place LEVEL=trs_slice` | floorplan, power grid and placement (`trs_top` first builds the slice to its tree and writes its views) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make scan LEVEL=trs_slice`, `make scan-sim` | scan insertion after placement, and the shift simulation through every chain |
+| `make scan LEVEL=trs_slice`, `make scan-sim-slice`, `make scan-sim-top` | scan insertion after placement, and the shift simulation through every chain of a level (the top with its slices linked in) on the routed netlists; the chains are traced again through the hold and repair cells and must keep the scan stage's order. `SCAN_SIM_STAGE=4_3_scan` (or `5_1_cts`) simulates an earlier database, and `make test-scan-sim` breaks a chain of the scan stage's netlist and exchanges two flops in its chain list |
 | `make cts`, `make route`, `make final` | clock tree, routing and fill, GDS, netlist and SPEF of one level |
 | `make eco LEVEL=trs_slice` | timing repair on the routed slice: every wire removed, a new global route, repair on its parasitics and a new detailed route (run 017; at the top it did not finish, run 019) |
 | `make eco-extracted LEVEL=trs_slice` | the same repair again on the extracted parasitics of `make eco`'s route, then a new global and detailed route; the slice's final stage reads it (run 028) |
