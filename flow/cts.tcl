@@ -134,6 +134,38 @@ if {[info exists clock_gate_master]} {
 }
 puts "Clock tree: [llength $gate_nets] gate nets, $gate_clones of them on clones"
 
+# A register whose placement region has no site left after the tree's
+# buffers joined it leaves the region and is legalized beside it. On the top,
+# fill_data[71] found no site in its fill strip (DPL-0036, run 035).
+proc legalize_or_release {args} {
+  utl::teeStringBegin
+  set failed [catch {legalize {*}$args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set block [ord::get_db_block]
+  set released 0
+  foreach line [split $text "\n"] {
+    if {![regexp {DPL-0035\]\s+(\S+)} $line -> name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst ne "NULL" && [$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+      incr released
+    }
+  }
+  if {$released == 0} {
+    error $message
+  }
+  puts "Legalization: $released cells released from their full regions"
+  legalize {*}$args
+}
+
 # Trunk wires are estimated on the lower trunk layer, since the platform's
 # average clock wire is almost three times as resistive as M5.
 set_wire_rc -clock -layer [lindex $trunk_layers 0]
@@ -167,7 +199,7 @@ clock_tree_synthesis {*}$cts_arguments -balance_levels -apply_ndr none
 
 repair_clock_nets
 join_regions
-legalize
+legalize_or_release
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -463,7 +495,7 @@ if {[llength $gate_nets] > 0 && [llength $slice_clock_pins] == 0} {
 }
 
 join_regions
-legalize
+legalize_or_release
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -531,7 +563,7 @@ set reach {60 60}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 join_regions
-legalize -max_displacement $reach
+legalize_or_release -max_displacement $reach
 estimate_parasitics -placement
 
 # The fakeram inputs need about 50 ps of hold, and the kit's delay cells fix
@@ -551,12 +583,12 @@ repair_design -slew_margin 10 -cap_margin 10
 set hold_buffers [expr {[llength [$block getInsts]] - $instances_before_hold}]
 
 join_regions
-legalize -max_displacement $reach
+legalize_or_release -max_displacement $reach
 optimize_mirroring
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffering
 join_regions
-legalize -max_displacement $reach
+legalize_or_release -max_displacement $reach
 
 check_legal_placement $build_dir/5_1_cts.check_placement.rpt
 check_macros $macro_orientations
