@@ -134,9 +134,10 @@ if {[info exists clock_gate_master]} {
 }
 puts "Clock tree: [llength $gate_nets] gate nets, $gate_clones of them on clones"
 
-# A register whose placement region has no site left after the tree's
-# buffers joined it leaves the region and is legalized beside it. On the top,
-# fill_data[71] found no site in its fill strip (DPL-0036, run 035).
+# A cell that finds no site within the legalizer's default reach (about
+# 27 um) after the tree's buffers joined its rows leaves its placement region,
+# if it has one, and gets 100 um. On the top, fill_data[71] found no site
+# beside the fill strips (DPL-0036, run 035).
 proc legalize_or_release {args} {
   utl::teeStringBegin
   set failed [catch {legalize {*}$args} message]
@@ -159,11 +160,8 @@ proc legalize_or_release {args} {
       incr released
     }
   }
-  if {$released == 0} {
-    error $message
-  }
-  puts "Legalization: $released cells released from their full regions"
-  legalize {*}$args
+  puts "Legalization: $released cells released from their full regions, legalized again within 100 um"
+  legalize -max_displacement {100 100}
 }
 
 # Trunk wires are estimated on the lower trunk layer, since the platform's
