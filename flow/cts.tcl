@@ -197,7 +197,11 @@ clock_tree_synthesis {*}$cts_arguments -balance_levels -apply_ndr none
 
 repair_clock_nets
 join_regions
-legalize_or_release
+if {[info exists tree_legalize_reach_um]} {
+  legalize_or_release -max_displacement [list $tree_legalize_reach_um $tree_legalize_reach_um]
+} else {
+  legalize_or_release
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

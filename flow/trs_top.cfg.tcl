@@ -192,6 +192,12 @@ set scan_group_tile_um   20
 # ------------------------------------------------------------------------------
 set balance_tolerance_ps 10.0
 
+# The legalizer's default reach of about 27 um left fill_data[71] without a
+# site beside the fill strips once the tree's buffers had joined their rows,
+# and a second pass with a wider reach leaves the first one's failure flagged
+# (DPL-0036, run 035), so the first legalization after the tree reaches 100 um.
+set tree_legalize_reach_um 100
+
 # Clock gates are cloned by location as in the slice, so that no gated leaf
 # spans more than a leaf cluster. The fill buffer's gates drove 256 registers
 # each along a 180 um stripe, with 507 ps transitions on the leaves (run 018).
