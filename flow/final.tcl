@@ -101,7 +101,12 @@ if {$level eq "trs_slice"} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    # A port over the limit is driven by the constraints' cell, outside.
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
     set driver $iterm
     if {![$iterm isOutputSignal]} {
       foreach other [[$iterm getNet] getITerms] {
