@@ -192,51 +192,6 @@ dict for {name slew} [slew_violators] {
 }
 puts "Repair: $split_index wires split"
 
-# A clock net with a pin over 57 ps gets the next larger buffer as its
-# driver, since the clock nets' limit is 60 ps and the timer holds them to
-# the data nets' 90 ps (the root branch inputs read 60.7 ps on run 035's
-# route). Every sink of the driver moves together.
-set clock_sizes {BUFx8 BUFx12 BUFx16f BUFx24}
-set clock_resizes 0
-set clock_drivers [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin ne ""} {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-  }
-  if {$driver ne "" && $worst > 57.0} {
-    dict set clock_drivers [$driver getName] $worst
-  }
-}
-dict for {name worst} $clock_drivers {
-  set inst [$block findInst $name]
-  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size flavor]} {
-    puts [format "Repair: clock driver %s (%s) of a %.1f ps pin is not a buffer" $name [[$inst getMaster] getName] $worst]
-    continue
-  }
-  set index [lsearch $clock_sizes $size]
-  if {$index < 0 || $index == [llength $clock_sizes] - 1} {
-    puts [format "Repair: clock driver %s (%s) of a %.1f ps pin has no larger size" $name $size $worst]
-    continue
-  }
-  set master [[ord::get_db] findMaster [lindex $clock_sizes [expr {$index + 1}]]_ASAP7_75t_$flavor]
-  replace_cell [get_cells $name] [lindex [get_lib_cells */[$master getName]] 0]
-  puts [format "Repair: clock driver %s %s to %s for a %.1f ps pin" $name $size [$master getName] $worst]
-  incr clock_resizes
-}
-puts "Repair: $clock_resizes clock drivers upsized"
-
 # Drivers of the pins still over the limit to SLVT. Clock buffers keep their
 # flavour: an SLVT head made the register tree's root wire slower at the aged
 # corner (92.2 to 96.7 ps, run 032), and any swap there moves a whole branch
