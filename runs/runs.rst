@@ -80,6 +80,10 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 034    trs_top    238220d  clock tree    -311.8  -11,331   -28.5                      88,795 die
 034    trs_top    238220d  GR tree DB    -820.0  -460,938         47,049              88,795 die
 034    trs_slice  2e8d190  sign-off      +11.9   0         +5.3   0          17       5,257
+035    trs_top    f6028c8  placement     -167.0  -2,781                               88,795 die
+035    trs_top    f6028c8  clock tree    -294.1  -1,207    -20.8                      88,795 die
+035    trs_top    f6028c8  GR tree DB    -618.9                     24,366              88,795 die
+035    trs_slice  940d2a3  final         +18.5   0         -17.9             0
 =====  =========  =======  ============  ======  ========  =====  =========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -174,6 +178,11 @@ merged); each has its placement, tree stage and the tree database's global route
 (as in run 033). Its slice row is the sign-off of run 033's clock root after the capped repair on
 extracted wires and the committed last repair; its DRC column counts the routing check's M5 spacing
 markers.
+
+Run 035 rebuilt both levels from an empty build folder on the mended RTL. Its top rows are the top's
+placement, tree stage and the tree database's route trial on the slice views of run 035's tree (flow of
+commit f6028c8); its slice row is the final stage's report on extracted wires (flow of commit 940d2a3),
+with the router's count.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
 by ``signoff run ... --record`` (run 032 for the slice, run 018 for the top; run 034's slice sign-off wrote it and was then restored); the check record compares later runs with it.

@@ -34,7 +34,12 @@ miss the transition limit and 17 spacing markers fail the routing check (SIGNOFF
 signed-off figures below therefore stay run 032's (commit ececc34), from the flow before that change.
 Run 034 also found that the top's route trials overflowed where the band's cuts cross the data macros,
 and stacked the line crossbar over each half's inner macro pair: the tree database's route trial fell
-from 38,410 to 7,319 units of overflow. Section "Status" lists what is open.
+from 38,410 to 7,319 units of overflow. Run 035 mended two RTL defects at the top (a core reset during a
+register access made the port perform a stray access, and STATUS.IDLE read 1 with rays still inside),
+with two new testbench tests that fail on the old RTL, timed the gated flops in shift mode, and moved
+the 60 ps clock-net limit out of the SDC, whose form the timer ignores, into the flow's repairs and an
+own check. Both levels were rebuilt from an empty build folder on that RTL. Section "Status" lists what
+is open.
 
 ## Targets and results
 
@@ -44,9 +49,9 @@ Each figure names the run that gave it. Run records are in `runs/`.
 |---|---|---|---|
 | Node dispatches per bank per cycle, sustained workload | at least 0.5 | 0.617 | `signoff --only bench`, run `+test=workload`, commit de0f332 |
 | Box result to next dispatch on a hit, idle slice and bank | at most 11 cycles | 10 cycles (15 to 17 with one arbitration loss) | run `+test=latency`, commit de0f332 |
-| Testbench runs passing | 12 of 12 | 12 of 12 in RTL with the relay registers (run 026); gate level on run 027's slice (3 random seeds and all ones, synthesized and final netlists): 24 of 24; top gate level 24 of 24 on run 018 | `signoff run`, runs 026, 027 and 018 |
-| Mutants caught, general and control | 85% and 70% | top: 30 of 30 (100%), 17 of 20 (85%); slice: 26 of 30 (87%), 16 of 20 (80%; 17 of 20 before the relay change) | `signoff --only mutants`, run 026 (top at commit 05a1905) and run 027 (slice) |
-| RTL lines and branches covered | 90% | 100% and 99.5% | `signoff --only coverage`, run 026 (commit 72a5aba); the same in CI at commit 774c79a |
+| Testbench runs passing | 12 of 12 | 12 of 12 runs (14 tests) in RTL with the register port and STATUS mends of run 035 (commit 12e050a); gate level on run 027's slice (3 random seeds and all ones, synthesized and final netlists): 24 of 24; top gate level 24 of 24 on run 018 | `signoff run --only lock,design,bench`, runs 035, 027 and 018 |
+| Mutants caught, general and control | 85% and 70% | top: 30 of 30 (100%), 17 of 20 (85%) (run 035, commit 12e050a); slice: 26 of 30 (87%), 16 of 20 (80%; 17 of 20 before the relay change) | `signoff --only mutants`, run 035 (top) and run 027 (slice) |
+| RTL lines and branches covered | 90% | 100% and 99.5% | `signoff --only coverage`, run 035 (commit 12e050a) |
 | Cells, slice partition | about 26,000 (bar 52,000) | 22,744 synthesized; 33,312 placed after the repair on routed wires: 21,389 logic, 8,129 repair buffers, inverters and clones, 2,426 hold, 943 clock tree and 425 scan cells (`make cell-classes-slice`) | run 027 |
 | Cells, top level | about 18,000 (bar 36,000) | 45,922 synthesized with the relay registers (run 027); 81,150 after the tree with 8,940 hold cells on the frozen RTL (run 012, commit e4eef86) | runs 012 and 027 |
 | Cells in all | about 122,000 | 133,257 synthesized (run 022); 211,195 instances in the flat netlist of the routed design (4 x 32,834 slice, run 017; top of run 018) (open) | runs 017, 018 and 022, `make flat-timing` |
@@ -54,13 +59,13 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Setup slack at SS_aged after placement, slice | about -60 ps or better | +54.5 ps (ideal clocks) | run 027 |
 | Setup slack at SS_aged after placement, top | about -60 ps or better | -57.0 ps without the scan ports, -213.9 ps at the scan ports of the slices before the chains are stitched; after the tree's repair -278.0 ps at the slices' scan inputs (open) | run 030 (commit 7104b7b; run 029: +22.9 ps after global placement) |
 | Starting utilization of the outline | 52% | 52.0%, die 419.47 x 211.68 um (88,795 um2), slices 98.93 x 114.75 um | run 024 |
-| Clock insertion and skew, slice | 240 ps and 50 ps | 179.8 to 257.9 ps and 78.1 ps after the tree (open); 192.6 to 271.0 ps and 78.4 ps with the new clock root (commit 0466725); on its routed layout the sign-off's clocks check reads 246.5 ps and 59.6 ps (commit 2e8d190) | runs 028, 033 and 034 |
+| Clock insertion and skew, slice | 240 ps and 50 ps | 179.8 to 257.9 ps and 78.1 ps after the tree (open); 192.6 to 271.0 ps and 78.4 ps with the new clock root (commit 0466725); on its routed layout the sign-off's clocks check reads 246.5 ps and 59.6 ps (commit 2e8d190); the final stage of run 035 reports 180.6 to 273.0 ps and 92.4 ps (commit 940d2a3) | runs 028, 033, 034 and 035 |
 | Clock insertion to the slice pins, top | 220 ps | 131.5 to 177.3 ps (met); the top's registers 328.0 to 448.1 ps, mean 392.9 ps, against the slices' 375.6 ps, latest in the south strip (open), placement estimate after the tree | run 032 (commit e4854d3; run 030: registers to 478.2 ps) |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
-| Setup and hold after routing, every mode and corner | met | slice: setup +14.2 ps, hold +3.3 ps by sign-off (met), 4 pins over the 90 ps transition at SS_aged, worst 96.7 ps at the register tree's root wire (open); the present flow's slice: setup +11.9 ps, hold +5.3 ps, 128 pins over 90 ps (worst 171.5 ps, run 034, commit 2e8d190); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 032 (`signoff run`, commit ececc34), top run 018 (`signoff run`, commit a0d2708) |
+| Setup and hold after routing, every mode and corner | met | slice: setup +14.2 ps, hold +3.3 ps by sign-off (met), 4 pins over the 90 ps transition at SS_aged, worst 96.7 ps at the register tree's root wire (open); the present flow's slice: setup +11.9 ps, hold +5.3 ps, 128 pins over 90 ps (worst 171.5 ps, run 034, commit 2e8d190); run 035's final stage: setup +18.5 ps, hold -17.9 ps at FF (commit 940d2a3); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 032 (`signoff run`, commit ececc34), top run 018 (`signoff run`, commit a0d2708) |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice: met on both rails (run 028); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 027, top run 018 |
 | SLVT share of cells | at most 32% | 0.9% slice, 3.3% top, 1.8% in all | `make check-slvt` on the routed run 017 slice and run 018 top |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 524 shapes below M5 (open, run 028; 117 in run 027); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 027, top run 018 |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 556 shapes below M5 (open, run 035; 524 in run 028); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 027, top run 018 |
 
 ## Layout
 
@@ -104,7 +109,7 @@ targets:
 | `make scan LEVEL=trs_slice`, `make scan-sim-slice`, `make scan-sim-top` | scan insertion after placement, and the shift simulation through every chain of a level (the top with its slices linked in) on the routed netlists; the chains are traced again through the hold and repair cells and must keep the scan stage's order. `SCAN_SIM_STAGE=4_3_scan` (or `5_1_cts`) simulates an earlier database, and `make test-scan-sim` breaks a chain of the scan stage's netlist and exchanges two flops in its chain list |
 | `make cts`, `make route`, `make final` | clock tree, routing and fill, GDS, netlist and SPEF of one level |
 | `make eco LEVEL=trs_slice` | timing repair on the routed slice: every wire removed, a new global route, repair on its parasitics and a new detailed route (run 017; at the top it did not finish, run 019) |
-| `make eco-extracted LEVEL=trs_slice` | the same repair again on the extracted parasitics of `make eco`'s route, then a new global and detailed route; the slice's final stage reads it (run 028) |
+| `make eco-extracted LEVEL=trs_slice` | the same repair again on the extracted parasitics of `make eco`'s route, a buffer beside each new delay cell whose net spans more than 10 um once legalized (run 035), then a new global and detailed route, capped at 52 router passes (run 028) |
 | `make eco-patch LEVEL=trs_slice` | the last repair, on the extracted wires of `make eco-extracted`'s route: a delay cell at each hold endpoint under 3 ps where setup allows it, a buffer halfway along slow data wires and SLVT drivers for the other slow pins (clock buffers keep their flavour); only the nets that it changes are routed again, and the slice's final stage reads its output (runs 032 and 034) |
 | `make scan-hops LEVEL=...` | a report on the tree database: what each hold cell feeds, and scan hops on one leaf, behind one clock gate or between gates |
 | `make route-trial LEVEL=... TRIAL_DB=...` | a global route of any placed database, overflow allowed, to judge a floorplan |
@@ -225,7 +230,26 @@ Open, each listed in `signoff/pending` with its figure:
   crossbar's rows, among the global placement's 16,958 repair buffers. The worst path without the scan
   ports (-362.0 ps on global-route wires) is the output `bt0_dsp_valid`, whose port buffer stands
   127 um south of its port, since the top has no rows north of the slices. The top was not routed.
+- Run 035 (RTL and testbench at commit 12e050a, slice flow of commit 940d2a3, top flow of commit f6028c8):
+  the register port and STATUS.IDLE mends pass every testbench run, and both levels were rebuilt from an
+  empty build folder. The slice's regfile clock pins each get a leaf buffer at the macro, and the repair
+  on extracted wires buffers delay cells that its legalization moved far from their loads, but the
+  buffers were legalized as far in the full rows at the south pins, so the last repair still found 182
+  slow pins. A clock driver upsized by the last repair was moved and broke hold on its branch's scan
+  hops (-17.9 ps at FF on the final stage's extraction) and put 19 clock-net pins over 60 ps (worst
+  92.9 ps); the step was taken out afterwards (commit 9192cb1). The slice's routed netlist shifts all
+  eight chains, and its clock layers show 556 trunk shapes below M5. `make check-clock-transition-slice`
+  stopped on that layout (the port buffer's net read as unannotated, cause not found). The top on the
+  mended RTL reached its tree (setup -294.1 ps, hold -20.8 ps), and its route trial left 24,366 units of
+  overflow against run 034's 7,319 (`runs/035_reset_idle_clock_slew.rst`). The top was not routed.
 - The top's views (`make views-top`) need a routed top and have not been built from one.
 
-The slice's last sign-off run (run 032) gives SIGNOFF OPEN with 26 checks passing. Where `signoff` itself could not serve the design, a
-pending row would start with 'tool:'; there is none. No run has given SIGNOFF PASS at either level.
+The slice's last sign-off run (run 032) gives SIGNOFF OPEN with 26 checks passing. No run has given
+SIGNOFF PASS at either level.
+
+One item is open because `signoff` cannot judge it (the 'tool:' row `clock_net_transition`): its electrical
+check takes the transition limits from the SDC, and the installed timer ignores
+`set_max_transition -clock_path`, so sign-off holds clock-net pins to the data nets' 90 ps where the
+specification sets 60 ps. The SDC sets 90 ps on the design, the flow holds the clock nets to 60 ps by
+its own repairs, and `make check-clock-transition-slice` and `-top` stand in; `make signoff` runs them
+among its own checks.
