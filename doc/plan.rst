@@ -1204,11 +1204,9 @@ each slice on its west edge and leaving it on its east edge, and then through a
 segment of the top's own ``core_clk`` flops to ``scan_out``. Each slice
 ``scan_out`` has a lockup latch (``DLLx*``, open while the clock is low),
 because the hop between two placements sees the skew of two tree branches. Chain 8 holds the ``csr_clk`` flops, so no chain crosses a clock
-domain. A slice chain holds 835 or 836 flops. The relay registers add 2,232
-flops to the top's chains (4 x 37 request and 4 x 521 line), and the slice's
-grant register, ``phase_seen``, the lost-head flags and the longer
-presentation record add 15 flops to a slice, so the chain lengths are balanced again at the next scan
-insertion.
+domain. A slice chain holds 840 or 841 flops (6,721 scan flops in eight
+chains, run 035). The relay registers add 2,232 flops to the top's chains
+(4 x 37 request and 4 x 521 line).
 
 Each chain crosses its stripe of the level clock gate by clock gate. Flops
 behind different gates see the skew between the gates' branches, and on the
