@@ -115,11 +115,31 @@ Scan shift on the routed netlist              not run              8 chains, pas
 
 The clock-net figure comes from a session that read the final database and its SPEF at SS_aged and
 listed the clock nets' pins over 60 ps. ``make check-clock-transition-slice`` itself stopped on this
-layout: it reported the port buffer's output (``clkbuf_port_core_clk/Y``) as unannotated, although the
-SPEF holds that net with all six pins joined by its resistors. The cause was not found, so the check
-gave no figure. ``make check-clock-layers-slice`` failed with 556 shapes, the first of them the port
+layout: it reported the port buffer's output (``clkbuf_port_core_clk/Y``) as unannotated, and
+sign-off's parasitics check reports the same net (``clknet_port_core_clk``, the triple-width root net)
+with partial parasitics at every corner, although the SPEF lists its six pins joined by resistors. The
+cause was not found, so the check gave no figure. ``make check-clock-layers-slice`` failed with 556 shapes, the first of them the port
 net's stubs beside the register tree's head. ``make scan-sim-slice`` passed on ``6_final.odb``
 (seven chains of 840 flops and one of 841, 141 s).
+
+``signoff run`` on this layout gives SIGNOFF FAIL with 22 checks passing (bench, gatesim, coverage,
+mutants, equiv, rtl, crossings, clocks, sdc, constrained, exceptions, drc, ir among them):
+
+.. code-block:: text
+
+   FAIL  parasitics   1 of 35849 loaded nets have no or partial parasitics: clknet_port_core_clk
+   FAIL  lvs          opens: clknet_port_core_clk (clkbuf_2_2_0_core_clk/A does not reach clkbuf_2_0_0_core_clk/A)
+   FAIL  slack        hold/func/FF -17.9 ps, 14 of 14906 endpoints; hold/func/TT -8.7 ps; the same in shift
+   FAIL  record       timed_endpoints 32400, recorded as 31622; wire_length_um 345780, recorded as 332860
+   OPEN  routing      the same open, 21 M5 and 1 M6 spacing markers and 2 M5 minimum areas, all on clknet_port_core_clk
+   OPEN  electrical   slew/func/SS_aged 61 pins over 90 ps, worst patch_slew_5018847/A 220.8 ps
+
+So the clock port buffer's triple-width net is open between two of its branch buffers in the routed
+layout, which is what the clock-net transition check tripped on, and its wide wires break the
+spacing rules, as 17 markers did in run 034. In shift mode 15,684 endpoints are timed against 14,906
+in func, where run 032 timed the same number in both, since the gated flops are now timed there; that
+and the longer wires move the record's figures. ``runs/signoff.csv`` was not rewritten, so run 032 stays
+the slice's figure of record.
 
 .. image:: img/trs_slice_final_run035.png
    :alt: trs_slice after routing, run 035

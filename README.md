@@ -239,7 +239,7 @@ Open, each listed in `signoff/pending` with its figure:
   hops (-17.9 ps at FF on the final stage's extraction) and put 19 clock-net pins over 60 ps (worst
   92.9 ps); the step was taken out afterwards (commit 9192cb1). The slice's routed netlist shifts all
   eight chains, and its clock layers show 556 trunk shapes below M5. `make check-clock-transition-slice`
-  stopped on that layout (the port buffer's net read as unannotated, cause not found). The top on the
+  stopped on that layout, on the clock port buffer's triple-width net, which `signoff run` finds open between two branch buffers (SIGNOFF FAIL with 22 checks passing: lvs, parasitics, hold and record fail, routing and electrical open). The top on the
   mended RTL reached its tree (setup -294.1 ps, hold -20.8 ps), and its route trial left 24,366 units of
   overflow against run 034's 7,319 (`runs/035_reset_idle_clock_slew.rst`). The top was not routed.
 - The top's views (`make views-top`) need a routed top and have not been built from one.
