@@ -108,6 +108,7 @@ module trs_csr_port (
 
   logic request_sync;
   logic request_new;
+  logic read_load;
 
   trs_sync u_request_sync (
     .clk         (core_clk),
@@ -143,8 +144,10 @@ module trs_csr_port (
     end
   end
 
+  assign read_load = access_valid;
+
   always_ff @(posedge core_clk) begin
-    if (access_valid) begin
+    if (read_load) begin
       read_hold <= access_rdata;
     end
   end
