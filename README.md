@@ -9,37 +9,16 @@ throttle and the register port. The target is ASAP7 at 850 MHz (1.176 ns) at the
 
 ![trs_slice after routing, run 032](runs/img/trs_slice_final.png)
 
-The design is **not signed off**. The RTL, testbench, models, constraints and the flow of both levels exist
-at full size. After the first full pass, the request and the line return each gained one relay register
-in the top, and the slice takes its grant and phase into flops at its pins (run 026), since routed
-results had shown single-cycle paths with up to 400 um of wire across the top. The change was specified,
-reviewed from the changed text alone, modelled and then written in RTL, and every testbench run passes
-on it (hit latency 10 cycles against 11). The outline was fixed at 419.47 x 211.68 um, 52% of the frozen
-contents (run 024). On that basis the slice was rebuilt to GDS and signed off with everything passing
-except setup (-9.5 ps), transition (369 pins) and IR drop on VSS (1.04%) (run 027). Run 028 rebuilt
-the slice with an M5 pair along the core's east edge, the SRAM clocks a level higher in the tree, a
-wide rule on the clock root nets, a repair on the extracted parasitics with a second route and
-threshold-voltage swaps on the routed wires: setup is met and IR drop passes, while hold (-1.1 ps at
-FF), 52 transition pins and new drc and lvs failures stay open. The top was placed on the new outline
-with its relay registers under their own slices and its line crossbar in rows above the data macros,
-and its clock tree was built (run 029), but its route trial still overflows by 465 units, so it was
-not routed again; its last routed layout and sign-off figures are run 018's. Run 032 replaced the
-slice's last repair with one that repairs only the pins that miss a limit and keeps every other wire:
-setup and hold now pass sign-off, and 4 transition pins stay open, two of them at the end of the
-register tree's root wire. Run 033 moved the tree's head and the buffer at the clock pin so that no
-root wire runs the slice's full height: the root pins read at most 63.2 ps on the routed slice, but
-that layout's last repairs did not finish. Run 034 took it through sign-off: no clock pin misses any
-more, but its repair on extracted wires left delay cells that cannot drive their wires, so 128 pins
-miss the transition limit and 17 spacing markers fail the routing check (SIGNOFF FAIL). The slice's
-signed-off figures below therefore stay run 032's (commit ececc34), from the flow before that change.
-Run 034 also found that the top's route trials overflowed where the band's cuts cross the data macros,
-and stacked the line crossbar over each half's inner macro pair: the tree database's route trial fell
-from 38,410 to 7,319 units of overflow. Run 035 mended two RTL defects at the top (a core reset during a
-register access made the port perform a stray access, and STATUS.IDLE read 1 with rays still inside),
-with two new testbench tests that fail on the old RTL, timed the gated flops in shift mode, and moved
-the 60 ps clock-net limit out of the SDC, whose form the timer ignores, into the flow's repairs and an
-own check. Both levels were rebuilt from an empty build folder on that RTL. Section "Status" lists what
-is open.
+The design is **not signed off**, and no run has given SIGNOFF PASS at either level. The RTL, testbench,
+models, constraints and the flow of both levels exist at full size. The slice's sign-off figures of record
+are those of run 032 (commit ececc34, pictured above): SIGNOFF OPEN with 26 checks passing, setup met by
+14.2 ps and hold by 3.3 ps, and 4 pins over the 90 ps transition limit at SS_aged. Sign-off judges clock
+pins against the same 90 ps, because the installed timer ignores the clock-net limit, and no run has yet
+shown the slice's clock nets within the specified 60 ps. The slice's latest layout (run 035) gives SIGNOFF
+FAIL with 22 checks passing. The top has not been routed on its frozen outline, and its sign-off figures
+are still those of run 018, on an earlier outline and RTL. Every open item stands in `signoff/pending`
+with its figure, and those that affect chip integration are also listed in the TRS Integration Notes,
+section 10. The run records in `runs/` tell how each figure was reached.
 
 ## Targets and results
 
