@@ -27,7 +27,7 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Node dispatches per bank per cycle, sustained workload | at least 0.5 | 0.617 | `signoff --only bench`, run `+test=workload`, commit de0f332 |
-| Box result to next dispatch on a hit, idle slice and bank | at most 11 cycles | 10 cycles (15 to 17 with one arbitration loss) | run `+test=latency`, commit de0f332 |
+| Box result to next dispatch on a hit, idle slice and bank | at most 11 cycles | 10 cycles (15 to 17 after a loss to a read of its own kind, where 14 to 17 are specified for one loss through the bypass) | run `+test=latency`, commit de0f332 |
 | Testbench runs passing | 12 of 12 | 12 of 12 runs (14 tests) in RTL with the register port and STATUS mends of run 035 (commit 12e050a); gate level on run 027's slice (3 random seeds and all ones, synthesized and final netlists): 24 of 24; top gate level 24 of 24 on run 018 | `signoff run --only lock,design,bench`, runs 035, 027 and 018 |
 | Mutants caught, general and control | 85% and 70% | top: 30 of 30 (100%), 17 of 20 (85%) (run 035, commit 12e050a); slice: 26 of 30 (87%), 16 of 20 (80%; 17 of 20 before the relay change) | `signoff --only mutants`, run 035 (top) and run 027 (slice) |
 | RTL lines and branches covered | 90% | 100% and 99.5% | `signoff --only coverage`, run 035 (commit 12e050a) |
