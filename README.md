@@ -120,8 +120,9 @@ check reads N/A there, since a clone has no locked copies beside it.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit 177c8e9 and reopened once for the relay
-registers (run 026); the outline is fixed at 419.47 x 211.68 um (run 024). Closed so far:
+The design is **not signed off**. The RTL was frozen at commit 177c8e9 and reopened for the relay
+registers (run 026) and for the register port and STATUS.IDLE mends (run 035). The outline is fixed at
+419.47 x 211.68 um (run 024). Closed so far:
 
 - the specification, the interface and the review table (`doc/`), with the review of the relay change
   (findings P1 to P8, each taken into the specification before the RTL) and the integration notes
@@ -147,88 +148,38 @@ registers (run 026); the outline is fixed at 419.47 x 211.68 um (run 024). Close
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slice (run 032, commit ececc34): the last repair on the extracted wires (`make eco-patch`) puts
-  delay cells at hold endpoints under 3 ps, a buffer halfway on slow data wires and SLVT drivers on
-  the rest, and routes only the 50 nets that it changed; the final stage reads it. Sign-off gives
-  SIGNOFF OPEN with 26 checks passing: setup and hold pass, and 4 pins over the 90 ps transition stay open (worst 96.7 ps
-  at the end of the register tree's 75 um root wire, whose head the repair made SLVT), as do the
-  tree's insertion of 179.8 to 257.9 ps and skew of 78.1 ps against 240 ps and 50 ps (run 028) and 518
-  trunk shapes below M5 (run 030) (`runs/032_targeted_patch.rst`).
-- Slice, run 033 (commit 0466725, now in the flow): the register tree's head stands at the centre of
-  its branch buffers and the buffer at the clock pin two thirds of the way to its nearest load, and
-  clock drivers are kept out of the SLVT swaps. On the route stage's extraction no clock root pin
-  reads over 63.2 ps (run 032: 96.7 ps). Its repair on routed wires passed (setup +14.6 ps, hold
-  +7.5 ps on global-route parasitics, no router violation), but the detailed route of its repair on
-  extracted wires was still in its 16th pass at one violation when the run was closed, so that layout
-  had no final stage in that run (`runs/033_clock_root.rst`).
-- Slice, run 034 (commit 2e8d190, the present flow): with the repair on extracted wires capped at 52
-  router passes the layout reached sign-off. Setup (+11.9 ps), hold (+5.3 ps), IR drop (0.44%) and the
-  clocks check (latency 246.5 ps, skew 59.6 ps) pass and no clock pin misses, but the repair on
-  extracted wires left 280 slow pins, most at delay cells placed 29 to 43 um from their loads behind
-  the `lret_line` inputs. The last repair's buffer halfway along each wire left 128 pins over 90 ps
-  (worst 171.5 ps), a buffer beside the delay cell or the delay cell moved to its load did not route,
-  and the routing check finds 17 M5 spacing markers beside the clock port buffer's wide net: SIGNOFF
-  FAIL with 25 checks passing. The signed-off figures above stay run 032's
-  (`runs/034_band_cuts.rst`).
-- Top: placed on the frozen outline with the relay registers in rows under their own slice and the
-  line crossbar split by bit into rows above the data macros (run 029), and rebuilt on run 028's slice
-  (run 030). The placed database's route trial leaves 373 units of overflow, but the tree stage and
-  the route stage's first repair add 6,855 repair and hold cells that the legalizer moves up to 132 um
-  from their nets, and the route stage's global route of the tree database leaves 39,093 units, most in
-  the east half's pair channel, so no detailed route was started. The tree reaches the slice pins from
-  122.9 ps, and the top's registers' mean (392.8 ps) meets the slices' (375.6 ps), but its registers
-  spread to 478.2 ps. Its last routed layout and sign-off (run 018, on the old outline and RTL) fail
-  routing, drc, lvs, ir, equiv, rtl, clocks, goals (die area) and levels, with setup -359.0 ps and hold
-  -269.6 ps. Its routed tree (own registers up to 1,081 ps), the flat clock (1,017 ps, skew 503 ps) and
-  flat timing are run 018's.
-- Top, where the overflow comes from (run 031, global routes of run 030's databases): 6,066 units
-  once the scan chains are stitched, 24,979 on the tree database and 18,327 with its hold cells removed.
-  The tree's registers, nine or ten stages deep, spread from 370.6 to 546.9 ps, one leaf stage taking 166 ps
-  to the fill buffer's gates.
-- Top, run 032: the scan chains now cross each clock gate's registers tile by tile (20 um), which
-  took the scan stage's repair buffers from 3,102 to 1,948 and the tree database's global-route
-  overflow from 24,979 to 17,832 units. Keeping the south edge under the pair channels clear of pins
-  cleared the east hot column, but the displaced pins stood beside the west channel and its column
-  grew (scan database 5,430 units against 4,256), so that change was reverted.
-  Most of the tree stage's hold endpoints are port and SRAM inputs rather than register to register,
-  and a separate tree for the south strip cut the tree's spread from 120 to 73 ps but added hold
-  cells and clock transition misses, so it was not kept. The top was not routed.
-- Top, run 033: SRAM clock pins fed one level above the leaf buffers stood 30 to 92 um from their
-  buffers, and the tree stage inserted 4,333 hold and slew cells against 3,869, so that change was
-  reverted. Of the hold chains, 1,483 start at registers and 1,385 at ports or their buffers, whose
-  capturing fill registers are the tree's latest sinks (480.0 ps against a mean of about 393 ps). The
-  tree database's global route leaves 16,441 units; with clocks propagated its worst setup without the
-  scan ports is -298.9 ps on global-route wires against -4.3 ps on placement's estimate, and the nets of
-  repair and hold cells make most of the crossings in the two hot columns. The top was not routed.
-- Top, run 034: the cuts of the band that cross a data macro keep 3,483 free tracks, and after the
-  tree 2,636 nets crossed the busiest (x = 112 um), most of them the crossbar's lines to the relay
-  registers and the banks' line outputs. With the crossbar's parts stacked over the channel of each
-  half's inner macro pair (commit b4e40b8) a bit crosses that cut three times instead of up to five:
-  the placed cut use fell from 71.1% to 62.0% and the tree database's route trial from 38,410 to 7,319
-  units (both on the same slice views). The rest lies along the macro row's top edge and in the
-  crossbar's rows, among the global placement's 16,958 repair buffers. The worst path without the scan
-  ports (-362.0 ps on global-route wires) is the output `bt0_dsp_valid`, whose port buffer stands
-  127 um south of its port, since the top has no rows north of the slices. The top was not routed.
-- Run 035 (RTL and testbench at commit 12e050a, slice flow of commit 940d2a3, top flow of commit f6028c8):
-  the register port and STATUS.IDLE mends pass every testbench run, and both levels were rebuilt from an
-  empty build folder. The slice's regfile clock pins each get a leaf buffer at the macro, and the repair
-  on extracted wires buffers delay cells that its legalization moved far from their loads, but the
-  buffers were legalized as far in the full rows at the south pins, so the last repair still found 182
-  slow pins. A clock driver upsized by the last repair was moved and broke hold on its branch's scan
-  hops (-17.9 ps at FF on the final stage's extraction) and put 19 clock-net pins over 60 ps (worst
-  92.9 ps); the step was taken out afterwards (commit 9192cb1). The slice's routed netlist shifts all
-  eight chains, and its clock layers show 556 trunk shapes below M5. `make check-clock-transition-slice`
-  stopped on that layout, on the clock port buffer's triple-width net, which `signoff run` finds open between two branch buffers (SIGNOFF FAIL with 22 checks passing: lvs, parasitics, hold and record fail, routing and electrical open). The top on the
-  mended RTL reached its tree (setup -294.1 ps, hold -20.8 ps), and its route trial left 24,366 units of
-  overflow against run 034's 7,319 (`runs/035_reset_idle_clock_slew.rst`). The top was not routed.
+- Slice, figures of record (run 032, commit ececc34): the last repair on the extracted wires
+  (`make eco-patch`) puts delay cells at hold endpoints under 3 ps, a buffer halfway on slow data wires
+  and SLVT drivers on the rest, and routes only the 50 nets that it changed; the final stage reads it.
+  Sign-off gives SIGNOFF OPEN with 26 checks passing: setup and hold pass, and 4 pins over the 90 ps
+  transition stay open (worst 96.7 ps at the end of the register tree's 75 um root wire, whose head the
+  repair made SLVT), as do the tree's insertion of 179.8 to 257.9 ps and skew of 78.1 ps against 240 ps
+  and 50 ps (run 028) and 518 trunk shapes below M5 (run 030) (`runs/032_targeted_patch.rst`).
+- Slice, latest layout (run 035, slice flow of commit 940d2a3): SIGNOFF FAIL with 22 checks passing.
+  The clock port buffer's triple-width net (`clknet_port_core_clk`) is open between two branch buffers,
+  which fails lvs and parasitics, and 21 M5 and 1 M6 spacing markers stand on it (17 M5 markers beside
+  the same net in run 034). Hold misses by 17.9 ps at FF on scan hops behind a branch buffer that the
+  last repair had upsized and moved. That step has been taken out of the flow (commit 9192cb1), and no
+  run has rebuilt the slice since. At SS_aged 61 pins stay over 90 ps (worst 220.8 ps), behind delay
+  cells and their buffers legalized far from their loads in the full rows at the south pins, and 556
+  trunk shapes run below M5. `make check-clock-transition-slice` stopped on the open net and gave no
+  figure. A session that read the same database and SPEF listed 19 clock-net pins over 60 ps (worst
+  92.9 ps) (`runs/035_reset_idle_clock_slew.rst`).
+- Top, latest build (run 035, RTL at commit 12e050a, top flow of commit f6028c8): placed on the frozen
+  outline with the band described above and taken through its clock tree, with setup -294.1 ps and
+  hold -20.8 ps after the tree's repair. The route trial of the tree database leaves 24,366 units of
+  overflow against run 034's 7,319 on the earlier RTL and slice views, and the cause of the rise has not
+  been looked into. The worst setup path without the scan ports is again a north output
+  (`u_slice2/bt_dsp_valid` to `bt2_dsp_valid`, -618.9 ps on global-route wires). It has not been routed.
+- Top, last routed layout (run 018, on the old outline and RTL): its sign-off fails equiv, rtl, routing,
+  ir, drc, lvs, clocks and levels and leaves slack and electrical open (setup -359.0 ps, hold
+  -269.6 ps), and its die area of 95,273 um2 exceeds the frozen outline's. Its routed tree (own
+  registers up to 1,081 ps), the flat clock (1,017 ps, skew 503 ps) and flat timing are run 018's.
 - The top's views (`make views-top`) need a routed top and have not been built from one.
-
-The slice's last sign-off run (run 032) gives SIGNOFF OPEN with 26 checks passing. No run has given
-SIGNOFF PASS at either level.
 
 One item is open because `signoff` cannot judge it (the 'tool:' row `clock_net_transition`): its electrical
 check takes the transition limits from the SDC, and the installed timer ignores
 `set_max_transition -clock_path`, so sign-off holds clock-net pins to the data nets' 90 ps where the
-specification sets 60 ps. The SDC sets 90 ps on the design, the flow holds the clock nets to 60 ps by
-its own repairs, and `make check-clock-transition-slice` and `-top` stand in; `make signoff` runs them
-among its own checks.
+specification sets 60 ps. The SDC sets 90 ps on the design, the flow's own repairs work to 60 ps on the
+clock nets, and `make check-clock-transition-slice` and `-top` stand in for sign-off. `make signoff` runs
+them among its own checks.
