@@ -41,10 +41,10 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Clock insertion and skew, slice | 240 ps and 50 ps | 179.8 to 257.9 ps and 78.1 ps after the tree (open); 192.6 to 271.0 ps and 78.4 ps with the new clock root (commit 0466725); on its routed layout the sign-off's clocks check reads 246.5 ps and 59.6 ps (commit 2e8d190); the final stage of run 035 reports 180.6 to 273.0 ps and 92.4 ps (commit 940d2a3) | runs 028, 033, 034 and 035 |
 | Clock insertion to the slice pins, top | 220 ps | 131.5 to 177.3 ps (met); the top's registers 328.0 to 448.1 ps, mean 392.9 ps, against the slices' 375.6 ps, latest in the south strip (open), placement estimate after the tree | run 032 (commit e4854d3; run 030: registers to 478.2 ps) |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
-| Setup and hold after routing, every mode and corner | met | slice: setup +14.2 ps, hold +3.3 ps by sign-off (met), 4 pins over the 90 ps transition at SS_aged, worst 96.7 ps at the register tree's root wire (open); the present flow's slice: setup +11.9 ps, hold +5.3 ps, 128 pins over 90 ps (worst 171.5 ps, run 034, commit 2e8d190); run 035's final stage: setup +18.5 ps, hold -17.9 ps at FF (commit 940d2a3); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 032 (`signoff run`, commit ececc34), top run 018 (`signoff run`, commit a0d2708) |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice: met on both rails (run 028); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 027, top run 018 |
+| Setup and hold after routing, every mode and corner | met | slice: setup +14.2 ps, hold +3.3 ps by sign-off (met), 4 pins over the 90 ps transition at SS_aged, worst 96.7 ps at the register tree's root wire (open); run 034's slice: setup +11.9 ps, hold +5.3 ps, 128 pins over 90 ps (worst 171.5 ps, commit 2e8d190); run 035's final stage: setup +18.5 ps, hold -17.9 ps at FF (commit 940d2a3); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 032 (`signoff run`, commit ececc34), top run 018 (`signoff run`, commit a0d2708) |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice: met on both rails (run 028); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 028, top run 018 |
 | SLVT share of cells | at most 32% | 0.9% slice, 3.3% top, 1.8% in all | `make check-slvt` on the routed run 017 slice and run 018 top |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 556 shapes below M5 (open, run 035; 524 in run 028); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 027, top run 018 |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 556 shapes below M5 (open, run 035; 524 in run 028); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 035, top run 018 |
 
 ## Layout
 
