@@ -85,8 +85,11 @@ set_output_delay {*}$core_outside -min 0          $bt_outputs
 set registered_budget [expr {round(0.50 * $core_period)}]
 set registered_inputs [get_ports -filter "direction == input" {rin_* rout_* lret_* req_grant wake_* bank_space* spec_enable prefetch_flush phase* core_rst_n}]
 set registered_outputs [get_ports -filter "direction == output" {rin_* rout_* req_valid req_kind* req_ptr* req_slot* slice_busy}]
+# The top launches each of them from a flop, whose clock-to-output at FF is
+# at least 25 ps (SDFHx1 at the smallest load and slew, less the early derate).
+set registered_min 25
 set_input_delay  {*}$core_outside -max $registered_budget $registered_inputs
-set_input_delay  {*}$core_outside -min 0                  $registered_inputs
+set_input_delay  {*}$core_outside -min $registered_min    $registered_inputs
 set_output_delay {*}$core_outside -max $registered_budget $registered_outputs
 set_output_delay {*}$core_outside -min 0                  $registered_outputs
 

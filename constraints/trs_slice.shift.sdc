@@ -80,5 +80,10 @@ set shift_inputs  [get_ports -filter "direction == input" {bt_* lret_* rin_* rou
 set shift_outputs [all_outputs]
 set_input_delay  {*}$core_outside -max 4000 $shift_inputs
 set_input_delay  {*}$core_outside -min 0    $shift_inputs
+
+# The registered ports are launched by a top flop in shift mode too, at least
+# 25 ps after its clock at FF.
+set registered_inputs [get_ports -filter "direction == input" {rin_* rout_* lret_* req_grant wake_* bank_space* spec_enable prefetch_flush phase* core_rst_n}]
+set_input_delay  {*}$core_outside -min 25   $registered_inputs
 set_output_delay {*}$core_outside -max 4000 $shift_outputs
 set_output_delay {*}$core_outside -min 0    $shift_outputs

@@ -14,6 +14,18 @@ set trunk_layers [env_or TRUNK_LAYERS {M5 M6}]
 
 load_design $build_dir/$cts_input.odb
 
+# The south reserve's stripes make room for the hold cells at the pins.
+if {[info exists south_reserve]} {
+  set reserve_stripes 0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+      odb::dbBlockage_destroy $blockage
+      incr reserve_stripes
+    }
+  }
+  puts "South reserve: $reserve_stripes stripes taken out"
+}
+
 read_constraints $sdc_func $build_dir/5_1_cts.sdc.log
 
 # Scan enable is free here, as in placement, so that shift paths get hold repair.
@@ -444,38 +456,32 @@ if {[llength $gate_nets] > 0 && [llength $slice_clock_pins] == 0} {
     }
   }
 
-  # The buffer at the pin then drives the head and the gate tree's branch
-  # buffers, whose northern pair stands 70 um from the pin. On the extracted
-  # wires that net measured about 24 ohm/um at triple width, and its far
-  # inputs reached 100 ps at the aged corner (run 033). The buffer moves to its nearest
-  # load, so that the port's wire reaches only the first branch (a single
-  # buffer input) and the buffer's own wires run about 35 um each way at most.
-  # Beside that load (39 um from the pin), the port's own wire, driven by the
-  # constraints' BUFx2, reached 89.9 ps and the buffer's far inputs 47 ps
-  # (run 033). Two thirds of the way there the two come about even (about 55
-  # and 60 ps by the same figures).
-  lassign [$port_buffer getLocation] pin_x pin_y
-  set nearest ""
+  # The buffer at the pin stays there and drives one root buffer at the
+  # centre of the head and the gate tree's branch buffers. Moved two thirds
+  # of the way to its nearest load, it left the port's own wire (driven by
+  # the constraints' BUFx2) at 63.7 ps on the extracted wires and its far
+  # inputs near 60 ps on single-width wire, against the 60 ps limit (run 035
+  # and global routes of run 036's trials).
+  set sum_x 0
+  set sum_y 0
+  set loads {}
   foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest [$iterm getInst]
-        set nearest_distance $distance
-      }
+      incr sum_x $x
+      incr sum_y $y
+      lappend loads $iterm
     }
   }
-  if {$nearest eq ""} {
+  if {[llength $loads] == 0} {
     flow_fail "the buffer at the clock pin drives nothing"
   }
-  lassign [$nearest getLocation] x y
-  set x [expr {round($pin_x + 2.0 * ($x - $pin_x) / 3.0)}]
-  set y [expr {round($pin_y + 2.0 * ($y - $pin_y) / 3.0)}]
-  $port_buffer setLocation $x $y
-  puts [format "Clock tree: %s two thirds of the way to %s, at (%.2f, %.2f) um, %.1f um from the pin" [$port_buffer getName] \
-    [$nearest getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-    [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  set spine [add_clock_buffer clkbuf_spine_[[[$port_buffer findITerm A] getNet] getName] $clock_tree_buffer \
+    [[$port_buffer findITerm Y] getNet] $loads $x $y]
+  puts [format "Clock tree: %s at the centre of its %d loads (%.2f, %.2f) um" [$spine getName] [llength $loads] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
   # The tree builder can hang a gate on a branch buffer instead of a leaf
   # buffer. One gate of 778 sat a level higher than the rest, and its eight
@@ -632,28 +638,11 @@ foreach net $tree_nets {
 }
 puts "Clock tree: rule clock_trunk on $trunk_nets trunk nets"
 
-# Where the root buffers are taken out, the nets of the buffer at the pin and
-# of the register tree's head run 75 um from the south edge to the branch
-# buffers of the north half, and their far ends reached 121 ps of transition
-# on the extracted wires, 115 ps at FF (run 027). They get triple width and
-# double spacing, which took the global route's estimate there from 82 to
-# 53 ps.
-if {[llength $gate_nets] > 0} {
-  set width {}
-  foreach name $trunk_layers {
-    set layer [$tech findLayer $name]
-    lappend width $name [microns [expr {3 * [$layer getWidth]}]]
-  }
-  create_ndr -name clock_root -width $width -spacing $spacing
-  set root_rule [$block findNonDefaultRule clock_root]
-  foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_(port|regs)_} [$inst getName]]} {
-      set net [[$inst findITerm Y] getNet]
-      $net setNonDefaultRule $root_rule
-      puts "Clock tree: rule clock_root on [$net getName]"
-    }
-  }
-}
+# The root nets (the port buffer's and the register tree's head's) keep the
+# trunk rule. A wider wire is legal only at the LEF's width-table steps
+# (0.12 um on M5, 0.16 um on M6) with 0.072 um of spacing; at three times the
+# minimum width the router left rect-only errors and spacing markers on them,
+# and the port buffer's net was open after the repairs (run 035).
 
 global_connect
 check_supplies {VDD VSS}

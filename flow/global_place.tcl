@@ -16,6 +16,25 @@ check_constraints $build_dir/4_1_gpl.check_setup.rpt $unconstrained_allowed
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ------------------------------------------------------------------------------
+# South reserve
+# ------------------------------------------------------------------------------
+
+if {[info exists south_reserve]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set reserve_top [expr {[$core yMin] + round([dict get $south_reserve height] * $dbu)}]
+  set pitch [expr {round([dict get $south_reserve pitch] * $dbu)}]
+  set width [expr {round([dict get $south_reserve width] * $dbu)}]
+  set stripes 0
+  for {set x [expr {[$core xMin] + $pitch - $width}]} {$x + $width <= [$core xMax]} {incr x $pitch} {
+    odb::dbBlockage_create $block $x [$core yMin] [expr {$x + $width}] $reserve_top
+    incr stripes
+  }
+  puts "South reserve: $stripes stripes"
+}
+
+# ------------------------------------------------------------------------------
 # Pins from a first placement
 # ------------------------------------------------------------------------------
 

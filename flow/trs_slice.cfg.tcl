@@ -84,6 +84,13 @@ set place_density        0.62
 set setup_margin_ps      0
 set tap_distance         25
 
+# Stripes of hard blockage keep a quarter of the rows along the south pins
+# free until the tree stage, which takes them out before its hold repair.
+# The port buffers, capture flops and hold cells of about 800 south pins
+# filled those rows, and later repairs legalized their cells up to 20 um from
+# their loads (run 035).
+set south_reserve        {height 10.8 pitch 4.32 width 1.08}
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
