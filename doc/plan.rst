@@ -1308,6 +1308,14 @@ Scan ports have no function with ``scan_en`` low, and each ``scan_out``
 leaves a lockup latch that opens on the falling edge, so in func mode the hops
 between slices get 30% on each side.
 
+The minimum outside delay is 25 ps on the registered inputs and 0 on every
+other port, in both modes. Each registered input is launched by a top flop,
+whose clock-to-output at ``FF`` is at least 25 ps (``SDFHx1`` at the smallest
+load and input slew, with the early derate), so the slice holds only the rest
+of its hold margin in delay cells at its pins. The top's own hold repair, timed
+against the slice's views, covers a top flop clocked earlier than the slices'
+mean.
+
 15 Clock tree
 =============
 

@@ -47,6 +47,20 @@ modes     = ["func"]
 input_ns  = [0.0, 0.353]
 output_ns = [0.0, 0.353]
 
+# Registered inputs: launched by a top flop, at least 25 ps after its clock
+# at FF, in both modes
+[[timing.port]]
+name      = ["rin_*", "rout_*", "lret_*", "req_grant", "wake_*", "bank_space*", "spec_enable", "prefetch_flush", "phase*", "core_rst_n"]
+modes     = ["func"]
+input_ns  = [0.025, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name      = ["rin_*", "rout_*", "lret_*", "req_grant", "wake_*", "bank_space*", "spec_enable", "prefetch_flush", "phase*", "core_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.025, 4.0]
+output_ns = [0.0, 4.0]
+
 # Every other port is a register on both sides
 [[timing.port]]
 name      = ["*"]
