@@ -38,6 +38,9 @@ module trs_csr_port (
   logic        ack_rise;
   logic        ack_fall;
   logic [31:0] read_hold;
+  logic        restart_level;
+  logic        restart_sync;
+  logic        restart_previous;
 
   // Request, withdrawn once acknowledged
   assign request_next = csr_req & ~csr_ack;
@@ -46,9 +49,11 @@ module trs_csr_port (
     if (!csr_rst_n) begin
       request_level    <= 1'b0;
       request_previous <= 1'b0;
+      restart_previous <= 1'b0;
     end else begin
       request_level    <= request_next;
       request_previous <= request_level;
+      restart_previous <= restart_sync;
     end
   end
 
@@ -64,7 +69,7 @@ module trs_csr_port (
     end
   end
 
-  // Acknowledge from the core
+  // Acknowledge and restart notice from the core
   trs_sync u_ack_sync (
     .clk         (csr_clk),
     .rst_n       (csr_rst_n),
@@ -72,11 +77,24 @@ module trs_csr_port (
     .level_sync  (ack_sync)
   );
 
+  trs_sync u_restart_sync (
+    .clk         (csr_clk),
+    .rst_n       (csr_rst_n),
+    .level_async (restart_level),
+    .level_sync  (restart_sync)
+  );
+
   // A csr_clk reset holds request_level low for at least two csr_clk cycles,
   // and the core drops the acknowledge of an abandoned access within five
   // core_clk cycles. With core_clk at least three times faster than csr_clk,
   // no stale acknowledge reaches this side once its reset has ended.
-  assign ack_rise = request_level & ack_sync & ~csr_ack;
+  //
+  // An acknowledge in flight when a core reset begins is taken only before
+  // restart_sync rises, and the core loads read_hold again only after it has
+  // seen restart_sync high. A second core reset can meet restart_sync still
+  // high from the first, so the notice must also have been low one edge
+  // earlier.
+  assign ack_rise = request_level & ack_sync & ~csr_ack & ~restart_sync & ~restart_previous;
 
   // A core reset can clear ack_level before the core has seen the request
   // withdrawn, and the core then performs the access again, with an
@@ -109,6 +127,7 @@ module trs_csr_port (
   logic request_sync;
   logic request_new;
   logic read_load;
+  logic restart_seen;
 
   trs_sync u_request_sync (
     .clk         (core_clk),
@@ -117,13 +136,23 @@ module trs_csr_port (
     .level_sync  (request_sync)
   );
 
-  // One access per request
-  assign request_new = request_sync & ~access_valid & ~ack_level;
+  trs_sync u_restart_seen_sync (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .level_async (restart_sync),
+    .level_sync  (restart_seen)
+  );
+
+  // One access per request, and none after a core reset until the csr_clk
+  // side holds the restart notice, since an acknowledge from before the reset
+  // can still be in its synchronizer.
+  assign request_new = request_sync & ~access_valid & ~ack_level & ~restart_level;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      access_valid <= 1'b0;
-      ack_level    <= 1'b0;
+      access_valid  <= 1'b0;
+      ack_level     <= 1'b0;
+      restart_level <= 1'b1;
     end else begin
       access_valid <= request_new;
 
@@ -131,6 +160,10 @@ module trs_csr_port (
         ack_level <= 1'b1;
       end else if (!request_sync) begin
         ack_level <= 1'b0;
+      end
+
+      if (restart_seen) begin
+        restart_level <= 1'b0;
       end
     end
   end
