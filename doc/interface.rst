@@ -655,10 +655,19 @@ across a core reset. An access that is pending across a core reset is
 performed once before the reset and acknowledged, possibly during the reset or
 just after it, or its request is seen again after the reset and it is
 performed once then. Both can happen to one access when the reset follows its
-first performance closely. A read acknowledged during the reset or just after
-it can return the value from before the reset, which section 6.4 allows. A
-write performed only before the reset is undone by it, like every other
-register value. No access is performed with the command of another access.
+first performance closely.
+
+The core reset is passed to the ``csr_clk`` side through a synchronizer, and
+after the reset the port performs no access until that side has seen it. An
+acknowledge from before the reset completes the access only if it reaches the
+``csr_clk`` side before the reset does, and a read then returns the register's
+value from before the reset. Otherwise the acknowledge is ignored, and a read
+returns the value of its performance after the reset. ``csr_rdata`` therefore
+holds the value of a single performance and never mixes two. An access whose
+``csr_req`` rises after the reset has ended is acknowledged within the bound of
+section 5.6. A write performed only before the reset is undone by it, like
+every other register value. No access is performed with the command of another
+access.
 
 8.2 Register port reset alone
 -----------------------------
