@@ -76,8 +76,8 @@ lib  = { SS_aged = "build/trs_slice/trs_slice_SS_aged.lib", TT = "build/trs_slic
 # and taken by csr_clk flops, so the crossings start at those flops.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_csr_port.request_level", "u_csr_port.ack_level"]
-reason = "four-phase request and acknowledge levels, each taken by a two-flop synchronizer of the receiving domain"
+from   = ["u_csr_port.request_level", "u_csr_port.ack_level", "u_csr_port.restart_level", "u_csr_port.restart_sync"]
+reason = "four-phase request and acknowledge levels and the core reset notice with its return, each taken by a two-flop synchronizer of the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
