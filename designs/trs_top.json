@@ -86,7 +86,7 @@
       "+test=invalidate,invalidate_slots",
       "+test=backpressure",
       "+test=registers",
-      "+test=csr_core_reset",
+      "+test=csr_core_reset,csr_read_capture",
       "+test=status_idle"
     ],
     "timescale": "1ns/1ps"

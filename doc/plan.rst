@@ -1369,10 +1369,10 @@ of the box test, memory, ray source, ray sink and register initiator. It
 checks every dispatch against the reference traversal (the ray, its visit
 order, the line contents, the effective tmax and the depth), every ray result
 against the reference model, the counters, the link protocols and the port
-values during each reset. Its fourteen tests are selected by ``+test``, which
+values during each reset. Its fifteen tests are selected by ``+test``, which
 also takes a list separated by commas, each test started from both resets.
 Sign-off runs at most twelve, so review_slice and review_cache share one run, as
-do invalidate and invalidate_slots.
+do invalidate and invalidate_slots, and csr_core_reset and csr_read_capture.
 
 ================  ===========================================================================
 Run               Stimulus
@@ -1410,6 +1410,10 @@ csr_core_reset    A core reset of 8 cycles at every core edge of a register read
                   ``csr_clk`` periods of 3, 3.37 and 5 core periods, with other commands on
                   the pins once ``csr_ack`` is seen, each followed by reads of other registers
                   and a write read back
+csr_read_capture  A core reset of 8 cycles at every core edge of a read of a register written
+                  to a value other than its reset value, with ``csr_clk`` at 3 to 10 core
+                  periods (8.5 at three phases to ``core_clk``), each read followed at once
+                  by another and both judged against the values before and after the reset
 status_idle       STATUS read back to back around single rays offered to an idle block and
                   around 20 to 200 finished rays released from behind a low ``ray_out_ready``
 ================  ===========================================================================

@@ -33,11 +33,19 @@ module trs_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // csr_clk starts out of phase with the core clock
+  // csr_clk starts out of phase with the core clock. It stops low while
+  // csr_clk_hold is set, so that a run can restart it at another phase.
+  bit csr_clk_hold;
+
   initial begin
     csr_clk = 1'b0;
+    csr_clk_hold = 0;
     #3.3;
-    forever #(csr_period_ns / 2.0) csr_clk = ~csr_clk;
+    forever begin
+      #(csr_period_ns / 2.0) csr_clk = ~csr_clk;
+      if (!csr_clk && csr_clk_hold)
+        wait (!csr_clk_hold);
+    end
   end
 
   initial cycle = 0;
@@ -2144,6 +2152,22 @@ module trs_tb;
     set_csr_period(ratio * period_ns);
   endtask
 
+  // csr_clk is stopped low and restarted so that its rising edges follow a
+  // core_clk rising edge by phase core periods. It may stop only while
+  // csr_req and csr_ack are low.
+  task automatic set_csr_phase(real phase);
+    real delay;
+    csr_clk_hold = 1;
+    @(negedge csr_clk);
+    @(posedge core_clk);
+    delay = phase * period_ns - csr_period_ns / 2.0;
+    while (delay < 0.0)
+      delay += period_ns;
+    #(delay);
+    csr_clk_hold = 0;
+    repeat (3) @(posedge csr_clk);
+  endtask
+
   // A read gives the value of one core cycle between its request and its
   // acknowledge, so a window that meets the reset may give either side's value
   function automatic void check_read(logic [31:0] value, logic [31:0] old_value, logic [31:0] new_value,
@@ -2311,6 +2335,99 @@ module trs_tb;
     set_csr_period(CSR_NOMINAL_NS);
     note($sformatf("register port: %0d core resets inside an access", trials));
     expect_register(REG_STATUS, 32'h5, "STATUS at the end");
+  endtask
+
+  // ==========================================================================
+  // Run: read capture across a core reset
+  // ==========================================================================
+
+  // A read of target, written to a fresh value first, with a core reset from
+  // the given edge after its request is seen. The next read starts at once,
+  // so it can meet the reset as well, and the target is read again after the
+  // reset when that read began before the reset had ended.
+  task automatic capture_trial(logic [7:0] target, int offset, string where);
+    logic [31:0] fresh;
+    logic [31:0] value;
+    string       name;
+
+    name = register_name(target);
+    fresh = fresh_value(target);
+    csr_write_register(target, fresh);
+    known_value[target] = fresh;
+    reset_fall_ns = FAR_NS;
+    reset_rise_ns = FAR_NS;
+    reset_over    = 0;
+
+    // Read and reset
+    csr_begin(0, target, 32'd0);
+    while (csr_req !== 1'b1)
+      @(posedge core_clk);
+    reset_edge = cycle + 1 + offset;
+    csr_finish(value);
+    check_read(value, fresh, reset_value(target), {name, ", the read across the reset"}, where);
+
+    // Recovery
+    read_checked(target, fresh, reset_value(target), {name, ", the next read"}, where);
+    while (!reset_over)
+      @(posedge core_clk);
+    reset_known();
+    if (csr_request_ns < reset_rise_ns)
+      expect_register(target, reset_value(target), $sformatf("%s after the reset, %s", name, where));
+  endtask
+
+  task automatic run_csr_read_capture();
+    real         ratios [9];
+    real         phases [9];
+    logic [31:0] value;
+    logic [31:0] fresh;
+    int          span;
+    int          trials;
+    logic [7:0]  target;
+    string       where;
+
+    cycle_limit = 300000;
+    random_seed(30);
+    start_design();
+    reset_known();
+    csr_scramble = SCRAMBLE_RANDOM;
+
+    // Every edge of a read, with csr_clk from 3 to 10 core periods at a set
+    // phase to core_clk. At 8.5 (the rated clocks) the phase repeats every
+    // other csr_clk edge, so three phases spread over half a core period.
+    ratios = '{3.0, 3.61, 4.83, 6.0, 7.29, 8.5, 8.5, 8.5, 10.0};
+    phases = '{0.0, 0.4, 0.75, 0.5, 0.9, 0.005, 0.17, 0.34, 0.3};
+    trials = 0;
+    foreach (ratios[r]) begin
+      set_csr_ratio(ratios[r]);
+      set_csr_phase(phases[r]);
+      csr_read(REG_STATUS, value);
+      span = int'(($realtime - csr_request_ns) / period_ns) + 4;
+      note($sformatf("read capture at ratio %0.2f, phase %0.3f: reset swept over %0d edges", ratios[r], phases[r],
+                     span));
+      for (int offset = 0; offset < span; offset++) begin
+        target = (offset % 2 == 0) ? REG_PF_WINDOW : REG_PF_SHARE;
+        capture_trial(target, offset, $sformatf("ratio %0.2f, phase %0.3f, read at edge %0d", ratios[r],
+                                                phases[r], offset));
+        trials++;
+      end
+
+      // Both registers written and read back after the sweep
+      where = $sformatf("after the sweep at ratio %0.2f, phase %0.3f", ratios[r], phases[r]);
+      foreach (known_value[addr]) begin
+        if (addr == REG_CTRL)
+          continue;
+        fresh = fresh_value(addr);
+        csr_write_register(addr, fresh);
+        known_value[addr] = fresh;
+      end
+      foreach (known_value[addr])
+        expect_register(addr, known_value[addr], $sformatf("%s %s", register_name(addr), where));
+    end
+    csr_scramble = SCRAMBLE_OFF;
+    set_csr_period(CSR_NOMINAL_NS);
+    expect_register(REG_STATUS, 32'h5, "STATUS at the end");
+    note($sformatf("read capture: %0d core resets inside a read", trials));
+
   endtask
 
   // ==========================================================================
@@ -2537,6 +2654,7 @@ module trs_tb;
       "backpressure": run_backpressure();
       "registers":    run_registers();
       "csr_core_reset": run_csr_core_reset();
+      "csr_read_capture": run_csr_read_capture();
       "status_idle":  run_status_idle();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
