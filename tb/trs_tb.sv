@@ -2348,9 +2348,11 @@ module trs_tb;
   task automatic capture_trial(logic [7:0] target, int offset, string where);
     logic [31:0] fresh;
     logic [31:0] value;
+    longint      faults;
     string       name;
 
     name = register_name(target);
+    faults = capture_faults;
     fresh = fresh_value(target);
     csr_write_register(target, fresh);
     known_value[target] = fresh;
@@ -2373,6 +2375,9 @@ module trs_tb;
     reset_known();
     if (csr_request_ns < reset_rise_ns)
       expect_register(target, reset_value(target), $sformatf("%s after the reset, %s", name, where));
+    if (capture_faults != faults)
+      note($sformatf("capture window failed at %s (core reset %0.3f to %0.3f ns)", where, reset_fall_ns,
+                     reset_rise_ns));
   endtask
 
   task automatic run_csr_read_capture();
@@ -2389,6 +2394,7 @@ module trs_tb;
     random_seed(30);
     start_design();
     reset_known();
+    clear_capture();
     csr_scramble = SCRAMBLE_RANDOM;
 
     // Every edge of a read, with csr_clk from 3 to 10 core periods at a set
@@ -2428,6 +2434,15 @@ module trs_tb;
     expect_register(REG_STATUS, 32'h5, "STATUS at the end");
     note($sformatf("read capture: %0d core resets inside a read", trials));
 
+    // The window check must have seen every read that the port acknowledged
+    if (capture_core_edges == 0)
+      note("capture window: this build holds no trs_csr_port (a netlist), so the window was not checked");
+    else if (capture_loads == 0 || capture_reads < csr_read_acks)
+      fail($sformatf("capture window: the check saw %0d read_hold loads and %0d read captures for %0d reads acknowledged, so it is not bound to the port",
+                     capture_loads, capture_reads, csr_read_acks));
+    else
+      note($sformatf("capture window: %0d read captures, %0d read_hold loads, %0d inside one core_clk period, closest %0.0f ps",
+                     capture_reads, capture_loads, capture_faults, capture_closest_ns * 1000.0));
   endtask
 
   // ==========================================================================

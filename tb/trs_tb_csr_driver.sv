@@ -112,6 +112,8 @@ module trs_tb_csr_driver
           if (csr_ack === 1'b1) begin
             csr_result = csr_rdata;
             read_held  = !csr_write;
+            if (!csr_write)
+              csr_read_acks++;
             read_value = csr_rdata;
             csr_req   <= 1'b0;
             csr_ack_ns = edge_before_ns;

@@ -646,6 +646,15 @@ package trs_tb_pkg;
   logic [7:0]  csr_junk_addr;
   logic [31:0] csr_junk_wdata;
 
+  // Read captures and read_hold loads seen by the checker bound into the
+  // register port, and reads acknowledged at the pins
+  longint      capture_core_edges;
+  longint      capture_loads;
+  longint      capture_reads;
+  longint      capture_faults;
+  real         capture_closest_ns;
+  longint      csr_read_acks;
+
   // Ray-in and ray-out transfer times, for the STATUS.IDLE windows
   real         ray_in_ns;
   real         ray_out_ns;
@@ -739,6 +748,7 @@ package trs_tb_pkg;
     csr_junk_write = 0;
     csr_junk_addr = 8'd0;
     csr_junk_wdata = 32'd0;
+    clear_capture();
     ray_in_ns = 0.0;
     ray_out_ns = 0.0;
     rays_entered = 0;
@@ -757,6 +767,15 @@ package trs_tb_pkg;
     random_seed(1);
     clear_counts();
     clear_latency();
+  endfunction
+
+  function automatic void clear_capture();
+    capture_core_edges = 0;
+    capture_loads      = 0;
+    capture_reads      = 0;
+    capture_faults     = 0;
+    capture_closest_ns = 1.0e12;
+    csr_read_acks      = 0;
   endfunction
 
   function automatic void clear_counts();
