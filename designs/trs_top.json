@@ -68,7 +68,6 @@
       "tb/trs_tb_csr_driver.sv",
       "tb/trs_tb_port_checker.sv",
       "tb/trs_tb_scoreboard.sv",
-      "tb/trs_tb_capture_window.sv",
       "tb/trs_tb.sv"
     ],
     "inc": [],

@@ -2436,7 +2436,7 @@ module trs_tb;
 
     // The window check must have seen every read that the port acknowledged
     if (capture_core_edges == 0)
-      note("capture window: this build holds no trs_csr_port (a netlist), so the window was not checked");
+      note("capture window: no checker is bound in this build (sign-off's bench or a netlist), so the window was not checked");
     else if (capture_loads == 0 || capture_reads < csr_read_acks)
       fail($sformatf("capture window: the check saw %0d read_hold loads and %0d read captures for %0d reads acknowledged, so it is not bound to the port",
                      capture_loads, capture_reads, csr_read_acks));

@@ -66,7 +66,8 @@ module trs_tb_capture_window
 
 endmodule
 
-// A netlist has no trs_csr_port, and the check then stays out of the build
+// Sign-off's bench may not reach inside the design, so this file is left out
+// of its file list and compiled only by make capture-window.
 bind trs_csr_port trs_tb_capture_window u_capture_window (
   .core_clk  (core_clk),
   .csr_clk   (csr_clk),
