@@ -1414,9 +1414,11 @@ csr_read_capture  A core reset of 8 cycles at every core edge of a read of a reg
                   to a value other than its reset value, with ``csr_clk`` at 3 to 10 core
                   periods (8.5 at three phases to ``core_clk``), each read followed at once
                   by another and both judged against the values before and after the reset.
-                  A checker bound into ``trs_csr_port`` fails any load of ``read_hold``
-                  within one ``core_clk`` period of a ``csr_clk`` edge that loads
-                  ``csr_rdata`` for a read, in every run
+                  ``make capture-window`` runs it with csr_core_reset and a checker bound
+                  into ``trs_csr_port``, which fails any load of ``read_hold`` within one
+                  ``core_clk`` period of a ``csr_clk`` edge that loads ``csr_rdata`` for a
+                  read. Sign-off's bench may not reach inside the design, so there the run
+                  judges read values only
 status_idle       STATUS read back to back around single rays offered to an idle block and
                   around 20 to 200 finished rays released from behind a low ``ray_out_ready``
 ================  ===========================================================================

@@ -15,7 +15,7 @@ SIGNOFF_SUMMARY  = $(SIGNOFF_DIR)/summary.txt
 # an earlier one fails, so that the summary lists every miss.
 OWN_CHECKS      ?= check-floorplan check-clock-layers-slice check-clock-layers-top \
                    check-clock-transition-slice check-clock-transition-top scan-sim-slice scan-sim-top \
-                   xcheck flat-timing flat-clock check-utilization check-slvt
+                   xcheck capture-window flat-timing flat-clock check-utilization check-slvt
 
 .PHONY: layouts signoff-slice signoff-top own-checks signoff
 

@@ -97,7 +97,9 @@ The test command is:
 It runs the project's own checks and their failing cases (the grade's kit script on a broken Liberty table,
 the four-state check after reset, the documents' build, the bump script on a grid without VSS straps, the
 cell class report on a cell of no class and on a DEF that cannot be read, the clock-net transition check on a
-small netlist with an overloaded gated leaf, a clock without registers and a missing SPEF). Other
+small netlist with an overloaded gated leaf, a clock without registers and a missing SPEF, and the register
+port's read capture window on the RTL and on a port that reloads `read_hold` after a core reset). The capture
+window check fails on the present RTL, so `make test` fails until the register port is mended. Other
 targets:
 
 | Command | What it does |
@@ -121,6 +123,7 @@ targets:
 | `make check-clock-layers-slice`, `make check-clock-layers-top` | no clock trunk wire below its layers outside pin access (the top's `core_clk` and `csr_clk` trees) |
 | `make check-clock-transition-slice`, `make check-clock-transition-top` | every pin of every clock network at 60 ps or less at SS_aged on the routed layout and its SPEF (the top with the routed slice's timing view); `CLOCK_TRANSITION_DB=...` names another database, and `CLOCK_TRANSITION_PLACEMENT=1` times one without a SPEF on placement's estimate, which the report states |
 | `make xcheck` | four-state simulation of the top after reset in Icarus |
+| `make capture-window`, `make test-capture-window` | the testbench run `csr_core_reset,csr_read_capture` in Verilator with a checker bound into `trs_csr_port`, which fails when `read_hold` is loaded within one `core_clk` period of a `csr_clk` edge that captures it for a read (sign-off's bench may not reach inside the design, so the checker is not in it); `CAPTURE_RTL=...` names another RTL folder, and `make test-capture-window` runs it on the unmended port in `tests/cases/csr_port_reload.sv`, where it must fail |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlists, SPEF, self-contained SDC) in `build/views`, from the routed databases, each level checked against its database; it stops when a level is not routed (`make layouts` routes both) |
 | `make check-views` | compares the views in `build/views` with the routed databases again |
 | `make bumps` | the top's bump feed points for the IR check (`signoff/trs_top.power.toml`, generated) |
@@ -242,6 +245,10 @@ Open, each listed in `signoff/pending` with its figure:
   stopped on that layout, on the clock port buffer's triple-width net, which `signoff run` finds open between two branch buffers (SIGNOFF FAIL with 22 checks passing: lvs, parasitics, hold and record fail, routing and electrical open). The top on the
   mended RTL reached its tree (setup -294.1 ps, hold -20.8 ps), and its route trial left 24,366 units of
   overflow against run 034's 7,319 (`runs/035_reset_idle_clock_slew.rst`). The top was not routed.
+- Register port: `make capture-window` finds 10 loads of `read_hold` within one `core_clk` period of a read
+  capture in csr_read_capture, the closest 6 ps before the `csr_clk` edge at 8.5 core periods, since the
+  core performs a read again after a core reset. The port is not yet mended, and sign-off's bench, which
+  checks read values only, passes all twelve runs.
 - The top's views (`make views-top`) need a routed top and have not been built from one.
 
 The slice's last sign-off run (run 032) gives SIGNOFF OPEN with 26 checks passing. No run has given
