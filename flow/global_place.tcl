@@ -26,10 +26,29 @@ if {[info exists south_reserve]} {
   set reserve_top [expr {[$core yMin] + round([dict get $south_reserve height] * $dbu)}]
   set pitch [expr {round([dict get $south_reserve pitch] * $dbu)}]
   set width [expr {round([dict get $south_reserve width] * $dbu)}]
+  # A stripe steps east past any tap cell, which must keep its row.
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      if {[$box yMin] < $reserve_top} {
+        lappend taps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
   set stripes 0
   for {set x [expr {[$core xMin] + $pitch - $width}]} {$x + $width <= [$core xMax]} {incr x $pitch} {
-    odb::dbBlockage_create $block $x [$core yMin] [expr {$x + $width}] $reserve_top
-    incr stripes
+    set x0 $x
+    foreach tap [lsort -integer -index 0 $taps] {
+      lassign $tap tap_x0 tap_x1
+      if {$x0 < $tap_x1 && $x0 + $width > $tap_x0} {
+        set x0 $tap_x1
+      }
+    }
+    if {$x0 + $width <= [$core xMax]} {
+      odb::dbBlockage_create $block $x0 [$core yMin] [expr {$x0 + $width}] $reserve_top
+      incr stripes
+    }
   }
   puts "South reserve: $stripes stripes"
 }
