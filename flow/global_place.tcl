@@ -59,7 +59,11 @@ if {[info exists south_reserve]} {
 
 # The floorplan pins only follow the edge rules. A placement without pins gives
 # the cells a position, and the pins are then assigned against it.
-global_placement -skip_io -density $place_density
+set pin_pass_options {}
+if {[info exists pin_pass_overflow]} {
+  lappend pin_pass_options -overflow $pin_pass_overflow
+}
+global_placement -skip_io -density $place_density {*}$pin_pass_options
 place_io
 
 # ------------------------------------------------------------------------------

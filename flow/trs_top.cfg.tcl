@@ -155,6 +155,10 @@ set straps(M9)           {width 2.0   spacing 1.125 pitch 6.25  offset 1.0}
 # so the density stays at 60% (run 012).
 set place_density        0.60
 set place_routability_driven 1
+# The first placement only serves pin assignment, and it stops at 40%
+# overflow: on the mended RTL and run 036's slice views it reached 37% by
+# iteration 300 and then diverged the same way (GPL-0305).
+set pin_pass_overflow    0.40
 
 # The detailed router of run 018 left 67,624 violations, 81% of them shorts,
 # end-of-line keep-outs and spacing on M2 to M4, in the densest 20 um bins:
