@@ -267,11 +267,12 @@ proc destroy_net_wires {insts} {
 }
 set rerouted [destroy_net_wires $changed]
 
-# After the generic repair of run 031, the router stalled at 258 violations
-# with the old wires kept, so PATCH_ROUTE=all takes every signal wire after
-# the incremental global route. The targeted repair changes few nets, and
-# the old wires stay by default.
-set route_mode [env_or PATCH_ROUTE changed]
+# With the old wires kept, the router stalled at 258 violations after the
+# generic repair of run 031, and at 2,349 (shorts and end-of-line keep-outs
+# round the 73 new cells, unchanged over two rounds) after the targeted repair
+# of run 036. So every signal wire goes after the incremental global route,
+# and PATCH_ROUTE=changed keeps the others.
+set route_mode [env_or PATCH_ROUTE all]
 
 global_route -end_incremental -congestion_report_file $build_dir/5_5_patch.congestion.rpt -allow_congestion
 report_state "After repair, extracted and estimated parasitics"
