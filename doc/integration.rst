@@ -402,15 +402,18 @@ integration.
   been signed off, and its views have not been written.
 - Setup misses by 359.0 ps at ``SS_aged`` (slice requests to the data
   macros) and hold by 269.6 ps at FF (the fill buffer) in run 018. The slice
-  meets setup and hold and misses its transition limit on 4 pins (run 032).
-  The slice of the present flow misses it on 128 pins and has 17 M5 spacing
-  markers (run 034).
+  meets setup and hold and misses its transition limit on 20 data pins, and
+  its clock nets stay within 60 ps (run 036).
+- The slice's registered inputs assume a minimum outside delay of 25 ps, the
+  least clock-to-output of a top flop at FF. A top flop clocked earlier than
+  the slices' mean must be held by the top's own hold repair against the
+  slice's views.
 - The clock insertion and skew of section 3.2 exceed the plan, except at the
   slice clock pins.
 - The top's IR drop has not been measured by sign-off on its present grid
   (section 6.2), and no share is set for the chip.
 - The SRAMs are empty in the GDS and timed by typical views (section 8.2).
-- Clock trunk wires run below their layers in both levels (518 shapes in the
-  slice, run 030, and 1,298 in the top, run 018).
+- Clock trunk wires run below their layers in both levels (169 shapes in the
+  slice, run 036, and 1,298 in the top, run 018).
 
 The README lists every open item with its figure.

@@ -84,6 +84,11 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 035    trs_top    f6028c8  clock tree    -294.1  -1,207    -20.8                      88,795 die
 035    trs_top    f6028c8  GR tree DB    -618.9                     24,366              88,795 die
 035    trs_slice  940d2a3  final         +18.5   0         -17.9             0
+036    trs_slice  d2e3108  clock tree    +4.8    0         +9.9                       5,233
+036    trs_slice  9049d56  final         +0.5    0         +3.1              0
+036    trs_slice  9049d56  sign-off      +0.5    0         +3.1   0          0        5,233
+036    trs_top    31dfb14  placement     -165.9  -2,628                               88,795 die
+036    trs_top    31dfb14  clock tree    -210.7  -893.9    -19.7                      88,795 die
 =====  =========  =======  ============  ======  ========  =====  =========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -184,5 +189,12 @@ placement, tree stage and the tree database's route trial on the slice views of 
 commit f6028c8); its slice row is the final stage's report on extracted wires (flow of commit 940d2a3),
 with the router's count.
 
+Run 036 rebuilt the slice from its floorplan with a clock root on single-width trunk wires, a 25 ps
+minimum delay on the registered inputs and a reserve along the south pins. Its stages up to the
+repair on extracted wires ran at commit d2e3108 and the last repair and final stage at commit 9049d56,
+whose other changes leave the earlier stages as they were; its area is sign-off's cell area. The top
+was rebuilt on the RTL with the read-capture mend and run 036's slice views, through its tree.
+
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
-by ``signoff run ... --record`` (run 032 for the slice, run 018 for the top; run 034's slice sign-off wrote it and was then restored); the check record compares later runs with it.
+by ``signoff run ... --record`` (run 036 for the slice, run 018 for the top); the check record compares
+later runs with it.

@@ -7,18 +7,17 @@ child hits. It is built as four placements of one hardened partition (`trs_slice
 a top level (`trs_top`) that holds the four-bank node cache, the crossbar, the memory arbiter, the prefetch
 throttle and the register port. The target is ASAP7 at 850 MHz (1.176 ns) at the ten-year aged slow corner.
 
-![trs_slice after routing, run 032](runs/img/trs_slice_final.png)
+![trs_slice after routing, run 036](runs/img/trs_slice_final_run036.png)
 
 The design is **not signed off**, and no run has given SIGNOFF PASS at either level. The RTL, testbench,
 models, constraints and the flow of both levels exist at full size. The slice's sign-off figures of record
-are those of run 032 (commit ececc34, pictured above): SIGNOFF OPEN with 26 checks passing, setup met by
-14.2 ps and hold by 3.3 ps, and 4 pins over the 90 ps transition limit at SS_aged. Sign-off judges clock
-pins against the same 90 ps, because the installed timer ignores the clock-net limit, and no run has yet
-shown the slice's clock nets within the specified 60 ps. The slice's latest layout (run 035) gives SIGNOFF
-FAIL with 22 checks passing. The top has not been routed on its frozen outline, and its sign-off figures
-are still those of run 018, on an earlier outline and RTL. Every open item stands in `signoff/pending`
-with its figure, and those that affect chip integration are also listed in the TRS Integration Notes,
-section 10. The run records in `runs/` tell how each figure was reached.
+are those of run 036 (slice flow of commit 9049d56, pictured above): SIGNOFF OPEN with 26 checks passing and electrical open, setup met by
+0.5 ps and hold by 3.1 ps, and 20 data pins over the 90 ps transition limit at SS_aged. Its clock nets stay
+within the specified 60 ps (worst 57.5 ps by `make check-clock-transition-slice`), which sign-off itself
+cannot judge. The top has not been routed on its frozen outline, and its sign-off figures are still those
+of run 018, on an earlier outline and RTL. Every open item stands in `signoff/pending` with its figure,
+and those that affect chip integration are also listed in the TRS Integration Notes, section 10. The run
+records in `runs/` tell how each figure was reached.
 
 ## Targets and results
 
@@ -28,9 +27,9 @@ Each figure names the run that gave it. Run records are in `runs/`.
 |---|---|---|---|
 | Node dispatches per bank per cycle, sustained workload | at least 0.5 | 0.617 | `signoff --only bench`, run `+test=workload`, commit de0f332 |
 | Box result to next dispatch on a hit, idle slice and bank | at most 11 cycles | 10 cycles (15 to 17 after a loss to a read of its own kind, where 14 to 17 are specified for one loss through the bypass) | run `+test=latency`, commit de0f332 |
-| Testbench runs passing | 12 of 12 | 12 of 12 runs (14 tests) in RTL with the register port and STATUS mends of run 035 (commit 12e050a); gate level on run 027's slice (3 random seeds and all ones, synthesized and final netlists): 24 of 24; top gate level 24 of 24 on run 018 | `signoff run --only lock,design,bench`, runs 035, 027 and 018 |
-| Mutants caught, general and control | 85% and 70% | top: 30 of 30 (100%), 17 of 20 (85%) (run 035, commit 12e050a); slice: 26 of 30 (87%), 16 of 20 (80%; 17 of 20 before the relay change) | `signoff --only mutants`, run 035 (top) and run 027 (slice) |
-| RTL lines and branches covered | 90% | 100% and 99.5% | `signoff --only coverage`, run 035 (commit 12e050a) |
+| Testbench runs passing | 12 of 12 | 12 of 12 runs (15 tests) in RTL with the register port mend of run 036; gate level on run 036's slice (3 random seeds and all ones, synthesized and final netlists): 24 of 24; top gate level 24 of 24 on run 018 | `signoff run --only lock,design,bench` and the slice's `signoff run`, runs 036 and 018 |
+| Mutants caught, general and control | 85% and 70% | top: TOPMUT036 (run 036); slice: 26 of 30 (87%), 16 of 20 (80%) on run 036's sign-off | `signoff --only mutants` (top) and the slice's `signoff run`, run 036 |
+| RTL lines and branches covered | 90% | TOPCOV036 | `signoff --only coverage`, run 036 |
 | Cells, slice partition | about 26,000 (bar 52,000) | 22,744 synthesized; 33,312 placed after the repair on routed wires: 21,389 logic, 8,129 repair buffers, inverters and clones, 2,426 hold, 943 clock tree and 425 scan cells (`make cell-classes-slice`) | run 027 |
 | Cells, top level | about 18,000 (bar 36,000) | 45,922 synthesized with the relay registers (run 027); 81,150 after the tree with 8,940 hold cells on the frozen RTL (run 012, commit e4eef86) | runs 012 and 027 |
 | Cells in all | about 122,000 | 133,257 synthesized (run 022); 211,195 instances in the flat netlist of the routed design (4 x 32,834 slice, run 017; top of run 018) (open) | runs 017, 018 and 022, `make flat-timing` |
@@ -38,13 +37,14 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Setup slack at SS_aged after placement, slice | about -60 ps or better | +54.5 ps (ideal clocks) | run 027 |
 | Setup slack at SS_aged after placement, top | about -60 ps or better | -57.0 ps without the scan ports, -213.9 ps at the scan ports of the slices before the chains are stitched; after the tree's repair -278.0 ps at the slices' scan inputs (open) | run 030 (commit 7104b7b; run 029: +22.9 ps after global placement) |
 | Starting utilization of the outline | 52% | 52.0%, die 419.47 x 211.68 um (88,795 um2), slices 98.93 x 114.75 um | run 024 |
-| Clock insertion and skew, slice | 240 ps and 50 ps | 179.8 to 257.9 ps and 78.1 ps after the tree (open); 192.6 to 271.0 ps and 78.4 ps with the new clock root (commit 0466725); on its routed layout the sign-off's clocks check reads 246.5 ps and 59.6 ps (commit 2e8d190); the final stage of run 035 reports 180.6 to 273.0 ps and 92.4 ps (commit 940d2a3) | runs 028, 033, 034 and 035 |
+| Clock insertion and skew, slice | 240 ps and 50 ps | 192.8 to 285.1 ps and 92.2 ps on the final stage's extraction (open); sign-off's clocks check reads a latency of 246.4 ps and a skew of 50.1 ps and passes | run 036 (commit 9049d56) |
 | Clock insertion to the slice pins, top | 220 ps | 131.5 to 177.3 ps (met); the top's registers 328.0 to 448.1 ps, mean 392.9 ps, against the slices' 375.6 ps, latest in the south strip (open), placement estimate after the tree | run 032 (commit e4854d3; run 030: registers to 478.2 ps) |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
-| Setup and hold after routing, every mode and corner | met | slice: setup +14.2 ps, hold +3.3 ps by sign-off (met), 4 pins over the 90 ps transition at SS_aged, worst 96.7 ps at the register tree's root wire (open); run 034's slice: setup +11.9 ps, hold +5.3 ps, 128 pins over 90 ps (worst 171.5 ps, commit 2e8d190); run 035's final stage: setup +18.5 ps, hold -17.9 ps at FF (commit 940d2a3); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 032 (`signoff run`, commit ececc34), top run 018 (`signoff run`, commit a0d2708) |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice: met on both rails (run 028); top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 028, top run 018 |
+| Setup and hold after routing, every mode and corner | met | slice: setup +0.5 ps, hold +3.1 ps by sign-off (met), 20 pins over the 90 ps transition at SS_aged, worst 136.1 ps behind the last repair's buffers (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 036 (`signoff run`, commit 9049d56), top run 018 (`signoff run`, commit a0d2708) |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice: 0.49%, met on both rails; top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 036, top run 018 |
 | SLVT share of cells | at most 32% | 0.9% slice, 3.3% top, 1.8% in all | `make check-slvt` on the routed run 017 slice and run 018 top |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 556 shapes below M5 (open, run 035; 524 in run 028); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 035, top run 018 |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 169 shapes below M5 (open); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 036, top run 018 |
+| Clock-net transition at SS_aged | 60 ps | slice: 57.5 ps at most on 8,969 clock pins (met); top: not routed | `make check-clock-transition-slice`, run 036 |
 
 ## Layout
 
@@ -124,7 +124,8 @@ check reads N/A there, since a clone has no locked copies beside it.
 ## Status
 
 The design is **not signed off**. The RTL was frozen at commit 177c8e9 and reopened for the relay
-registers (run 026) and for the register port and STATUS.IDLE mends (run 035). The outline is fixed at
+registers (run 026), for the register port and STATUS.IDLE mends (run 035) and for the register port's
+read capture after a core reset (run 036). The outline is fixed at
 419.47 x 211.68 um (run 024). Closed so far:
 
 - the specification, the interface and the review table (`doc/`), with the review of the relay change
@@ -135,11 +136,13 @@ registers (run 026) and for the register port and STATUS.IDLE mends (run 035). T
 - the RTL of both levels at full size with the relay registers, coverage of 100% of its lines and 99.5% of
   its branches, and the testbench (twelve runs, 0.617 dispatches per bank per cycle, hit latency 10 cycles)
   with its mutants (top 30 of 30 and 17 of 20, slice 26 of 30 and 16 of 20) (run 026);
-- scan in both levels (8 slice chains, 9 top chains, flushed by `make scan-sim`), ordered clock gate by
-  clock gate (runs 014 and 016);
-- the slice on its new shape (98.93 x 114.75 um), with clock gates cloned by location (run 023) and the
-  mended grid (run 025), routed to GDS with no router violation and run through `signoff run`: every
-  check but electrical passes, setup and hold among them (run 032);
+- scan in both levels (8 slice chains, 9 top chains), ordered clock gate by clock gate (runs 014 and
+  016); the slice's chains shift on its routed netlist (`make scan-sim-slice`, run 036), and the top's
+  have not been shifted since run 020;
+- the slice on its new shape (98.93 x 114.75 um), with clock gates cloned by location (run 023), the
+  mended grid (run 025), a clock root on single-width trunk wires and room kept along its south pins
+  (run 036), routed to GDS with no router violation and run through `signoff run`: every check but
+  electrical passes, setup and hold among them (run 036);
 - the top's band placed by design: relay registers in rows under their own slice, the line crossbar
   split by bit into rows stacked over each half's inner macro pair (run 034), scan twins that keep their placement group, a scan
   order that starts from the start pin's side, and a tree whose slice pins are reached in 161 ps on
@@ -151,29 +154,18 @@ registers (run 026) and for the register port and STATUS.IDLE mends (run 035). T
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slice, figures of record (run 032, commit ececc34): the last repair on the extracted wires
-  (`make eco-patch`) puts delay cells at hold endpoints under 3 ps, a buffer halfway on slow data wires
-  and SLVT drivers on the rest, and routes only the 50 nets that it changed; the final stage reads it.
-  Sign-off gives SIGNOFF OPEN with 26 checks passing: setup and hold pass, and 4 pins over the 90 ps
-  transition stay open (worst 96.7 ps at the end of the register tree's 75 um root wire, whose head the
-  repair made SLVT), as do the tree's insertion of 179.8 to 257.9 ps and skew of 78.1 ps against 240 ps
-  and 50 ps (run 028) and 518 trunk shapes below M5 (run 030) (`runs/032_targeted_patch.rst`).
-- Slice, latest layout (run 035, slice flow of commit 940d2a3): SIGNOFF FAIL with 22 checks passing.
-  The clock port buffer's triple-width net (`clknet_port_core_clk`) is open between two branch buffers,
-  which fails lvs and parasitics, and 21 M5 and 1 M6 spacing markers stand on it (17 M5 markers beside
-  the same net in run 034). Hold misses by 17.9 ps at FF on scan hops behind a branch buffer that the
-  last repair had upsized and moved. That step has been taken out of the flow (commit 9192cb1), and no
-  run has rebuilt the slice since. At SS_aged 61 pins stay over 90 ps (worst 220.8 ps), behind delay
-  cells and their buffers legalized far from their loads in the full rows at the south pins, and 556
-  trunk shapes run below M5. `make check-clock-transition-slice` stopped on the open net and gave no
-  figure. A session that read the same database and SPEF listed 19 clock-net pins over 60 ps (worst
-  92.9 ps) (`runs/035_reset_idle_clock_slew.rst`).
-- Top, latest build (run 035, RTL at commit 12e050a, top flow of commit f6028c8): placed on the frozen
-  outline with the band described above and taken through its clock tree, with setup -294.1 ps and
-  hold -20.8 ps after the tree's repair. The route trial of the tree database leaves 24,366 units of
-  overflow against run 034's 7,319 on the earlier RTL and slice views, and the cause of the rise has not
-  been looked into. The worst setup path without the scan ports is again a north output
-  (`u_slice2/bt_dsp_valid` to `bt2_dsp_valid`, -618.9 ps on global-route wires). It has not been routed.
+- Slice, figures of record (run 036, slice flow of commit 9049d56): SIGNOFF OPEN with 26 checks passing and electrical open. Setup (+0.5 ps),
+  hold (+3.1 ps), routing, drc, lvs, IR drop (0.49%) and the clocks check pass, and the clock nets stay
+  within 60 ps. At SS_aged 20 data pins stay over 90 ps (worst 136.1 ps), behind the buffers that the last
+  repair (`make eco-patch`) puts on each slow load pin: on a net with several slow loads the old driver
+  then drives all of them, and a buffer halfway along a wire can stand far from its load. The tree's
+  insertion of 192.8 to 285.1 ps and skew of 92.2 ps (final stage) exceed the plan's 240 ps and 50 ps, and
+  169 trunk shapes run below M5 (`runs/036_clock_root_south_reserve.rst`).
+- Top, latest build (run 036, top flow of commit 31dfb14 on the mended RTL and run 036's slice views):
+  taken through its clock tree, with setup -210.7 ps and hold -19.7 ps after the tree's repair and 5,750
+  hold and slew cells. TOPTRIAL036 Run 036 traced run 035's rise in overflow to
+  global placement, which does not converge at the top and put 40% of the banks' registers west of the
+  middle, so the west half's cuts over the data macros overflow. It has not been routed.
 - Top, last routed layout (run 018, on the old outline and RTL): its sign-off fails equiv, rtl, routing,
   ir, drc, lvs, clocks and levels and leaves slack and electrical open (setup -359.0 ps, hold
   -269.6 ps), and its die area of 95,273 um2 exceeds the frozen outline's. Its routed tree (own
@@ -183,6 +175,8 @@ Open, each listed in `signoff/pending` with its figure:
 One item is open because `signoff` cannot judge it (the 'tool:' row `clock_net_transition`): its electrical
 check takes the transition limits from the SDC, and the installed timer ignores
 `set_max_transition -clock_path`, so sign-off holds clock-net pins to the data nets' 90 ps where the
-specification sets 60 ps. The SDC sets 90 ps on the design, the flow's own repairs work to 60 ps on the
-clock nets, and `make check-clock-transition-slice` and `-top` stand in for sign-off. `make signoff` runs
+specification sets 60 ps (tried again on run 036's slice: a clock pin at 57.5 ps is not reported against
+-clock_path 50). The SDC sets 90 ps on the design, the flow's clock structure and repairs work to 60 ps on
+the clock nets, and `make check-clock-transition-slice` and `-top` stand in for sign-off (run 036's slice:
+every clock pin at or under 57.5 ps). `make signoff` runs
 them among its own checks.
