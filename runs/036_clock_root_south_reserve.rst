@@ -116,10 +116,29 @@ Top
 
 The top was synthesized on the mended RTL (46,202 cells) and rebuilt on this run's slice views. Its
 first placement, which serves only pin assignment, reached 37% overflow by iteration 300 and then
-diverged (GPL-0305, HPWL tenfold), so that pass now stops at 40% overflow.
+diverged (GPL-0305, HPWL tenfold), so that pass now stops at 40% overflow. Both tops below are judged
+by the route trial of the tree database (ten iterations, the route stage's reserves, rules off, clocks
+propagated).
 
-Route trials on run 035's top (ten iterations, the route stage's reserves, rules off, clocks
-propagated) show where its overflow rose from run 034's 7,319 units:
+==========================================  ===================  ===================
+Top, SS_aged                                Run 035 (f6028c8)    Run 036 (31dfb14)
+==========================================  ===================  ===================
+Cells after synthesis                       46,091               46,202
+Setup after placement, all paths            -167.0 ps            -165.9 ps
+Hold and slew cells after hold repair       4,867                5,750
+Setup and hold after the tree's repair      -294.1 / -20.8 ps    -210.7 / -19.7 ps
+Route trial overflow                        24,366               6,181
+Route trial usage, M2 to M7                 50.45%               46.86%
+Worst setup without the scan ports          -618.9 ps            -537.4 ps
+==========================================  ===================  ===================
+
+The worst path without the scan ports now runs from ``access_addr[2]`` through the register read
+multiplexer to the register port's ``read_hold[0]``, a single-cycle path on global-route wires.
+Since the top's global placement does not converge (below), the fall in overflow is not taken as the
+effect of a change in the flow: the RTL, the slice's pins and the first placement's stop all differ.
+
+Route trials on run 035's top (the same settings) show where its overflow rose from run 034's 7,319
+units:
 
 =============  ========  =======  =========================================
 Database       Overflow  Usage    M2 / M3 / M4 / M5 / M6 / M7

@@ -89,6 +89,7 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 036    trs_slice  9049d56  sign-off      +0.5    0         +3.1   0          0        5,233
 036    trs_top    31dfb14  placement     -165.9  -2,628                               88,795 die
 036    trs_top    31dfb14  clock tree    -210.7  -893.9    -19.7                      88,795 die
+036    trs_top    31dfb14  GR tree DB    -537.4                     6,181               88,795 die
 =====  =========  =======  ============  ======  ========  =====  =========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed

@@ -28,8 +28,8 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Node dispatches per bank per cycle, sustained workload | at least 0.5 | 0.617 | `signoff --only bench`, run `+test=workload`, commit de0f332 |
 | Box result to next dispatch on a hit, idle slice and bank | at most 11 cycles | 10 cycles (15 to 17 after a loss to a read of its own kind, where 14 to 17 are specified for one loss through the bypass) | run `+test=latency`, commit de0f332 |
 | Testbench runs passing | 12 of 12 | 12 of 12 runs (15 tests) in RTL with the register port mend of run 036; gate level on run 036's slice (3 random seeds and all ones, synthesized and final netlists): 24 of 24; top gate level 24 of 24 on run 018 | `signoff run --only lock,design,bench` and the slice's `signoff run`, runs 036 and 018 |
-| Mutants caught, general and control | 85% and 70% | top: TOPMUT036 (run 036); slice: 26 of 30 (87%), 16 of 20 (80%) on run 036's sign-off | `signoff --only mutants` (top) and the slice's `signoff run`, run 036 |
-| RTL lines and branches covered | 90% | TOPCOV036 | `signoff --only coverage`, run 036 |
+| Mutants caught, general and control | 85% and 70% | top: 29 of 30 (97%), 17 of 20 (85%); the survivor in the register port is caught only by `make capture-window` (run 036); slice: 26 of 30 (87%), 16 of 20 (80%) on run 036's sign-off | `signoff --only mutants` (top) and the slice's `signoff run`, run 036 |
+| RTL lines and branches covered | 90% | 100% and 99.5% | `signoff --only coverage`, run 036 |
 | Cells, slice partition | about 26,000 (bar 52,000) | 22,744 synthesized; 33,312 placed after the repair on routed wires: 21,389 logic, 8,129 repair buffers, inverters and clones, 2,426 hold, 943 clock tree and 425 scan cells (`make cell-classes-slice`) | run 027 |
 | Cells, top level | about 18,000 (bar 36,000) | 45,922 synthesized with the relay registers (run 027); 81,150 after the tree with 8,940 hold cells on the frozen RTL (run 012, commit e4eef86) | runs 012 and 027 |
 | Cells in all | about 122,000 | 133,257 synthesized (run 022); 211,195 instances in the flat netlist of the routed design (4 x 32,834 slice, run 017; top of run 018) (open) | runs 017, 018 and 022, `make flat-timing` |
@@ -163,7 +163,10 @@ Open, each listed in `signoff/pending` with its figure:
   169 trunk shapes run below M5 (`runs/036_clock_root_south_reserve.rst`).
 - Top, latest build (run 036, top flow of commit 31dfb14 on the mended RTL and run 036's slice views):
   taken through its clock tree, with setup -210.7 ps and hold -19.7 ps after the tree's repair and 5,750
-  hold and slew cells. TOPTRIAL036 Run 036 traced run 035's rise in overflow to
+  hold and slew cells. The tree database's route trial (ten iterations, the route stage's reserves, rules off,
+  clocks propagated) leaves 6,181 units of overflow at 46.86% usage (run 035: 24,366), and the worst setup
+  without the scan ports reads -537.4 ps on global-route wires (`access_addr[2]` to the register port's
+  `read_hold[0]`). Run 036 traced run 035's rise in overflow to
   global placement, which does not converge at the top and put 40% of the banks' registers west of the
   middle, so the west half's cuts over the data macros overflow. It has not been routed.
 - Top, last routed layout (run 018, on the old outline and RTL): its sign-off fails equiv, rtl, routing,
