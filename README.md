@@ -38,7 +38,7 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Setup slack at SS_aged after placement, top | about -60 ps or better | -57.0 ps without the scan ports, -213.9 ps at the scan ports of the slices before the chains are stitched; after the tree's repair -278.0 ps at the slices' scan inputs (open) | run 030 (commit 7104b7b; run 029: +22.9 ps after global placement) |
 | Starting utilization of the outline | 52% | 52.0%, die 419.47 x 211.68 um (88,795 um2), slices 98.93 x 114.75 um | run 024 |
 | Clock insertion and skew, slice | 240 ps and 50 ps | 192.8 to 285.1 ps and 92.2 ps on the final stage's extraction (open); sign-off's clocks check reads a latency of 246.4 ps and a skew of 50.1 ps and passes | run 036 (commit 9049d56) |
-| Clock insertion to the slice pins, top | 220 ps | 131.5 to 177.3 ps (met); the top's registers 328.0 to 448.1 ps, mean 392.9 ps, against the slices' 375.6 ps, latest in the south strip (open), placement estimate after the tree | run 032 (commit e4854d3; run 030: registers to 478.2 ps) |
+| Clock insertion to the slice pins, top | 220 ps | 131.5 to 177.3 ps (met); the top's registers 328.0 to 448.1 ps, mean 392.9 ps, against the slices' 375.6 ps, latest in the south strip (open), placement estimate after the tree; run 036: the top's registers 301.2 to 541.2 ps on the mended RTL (open) | run 032 (commit e4854d3; run 030: registers to 478.2 ps), run 036 (commit 31dfb14) |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
 | Setup and hold after routing, every mode and corner | met | slice: setup +0.5 ps, hold +3.1 ps by sign-off (met), 20 pins over the 90 ps transition at SS_aged, worst 136.1 ps behind the last repair's buffers (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 036 (`signoff run`, commit 9049d56), top run 018 (`signoff run`, commit a0d2708) |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice: 0.49%, met on both rails; top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 036, top run 018 |
@@ -91,7 +91,7 @@ targets:
 | `make cts`, `make route`, `make final` | clock tree, routing and fill, GDS, netlist and SPEF of one level |
 | `make eco LEVEL=trs_slice` | timing repair on the routed slice: every wire removed, a new global route, repair on its parasitics and a new detailed route (run 017; at the top it did not finish, run 019) |
 | `make eco-extracted LEVEL=trs_slice` | the same repair again on the extracted parasitics of `make eco`'s route, a buffer beside each new delay cell whose net spans more than 10 um once legalized (run 035), then a new global and detailed route, capped at 52 router passes (run 028) |
-| `make eco-patch LEVEL=trs_slice` | the last repair, on the extracted wires of `make eco-extracted`'s route: a delay cell at each hold endpoint under 3 ps where setup allows it, a buffer halfway along slow data wires and SLVT drivers for the other slow pins (clock buffers keep their flavour); only the nets that it changes are routed again, and the slice's final stage reads its output (runs 032 and 034) |
+| `make eco-patch LEVEL=trs_slice` | the last repair, on the extracted wires of `make eco-extracted`'s route: a delay cell at each hold endpoint under 3 ps where setup allows it, a buffer halfway along slow data wires and SLVT drivers for the other slow pins (clock buffers keep their flavour); every signal wire is then routed again within its guides (`PATCH_ROUTE=changed` routes only the nets that it changes), and the slice's final stage reads its output (runs 032 and 036) |
 | `make scan-hops LEVEL=...` | a report on the tree database: what each hold cell feeds, and scan hops on one leaf, behind one clock gate or between gates |
 | `make route-trial LEVEL=... TRIAL_DB=...` | a global route of any placed database, overflow allowed, to judge a floorplan |
 | `make abstract LEVEL=trs_slice` | the slice's LEF and its Liberty for each corner from the routed slice, one corner a session |
