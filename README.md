@@ -116,9 +116,9 @@ the check fails with the expected message.
 `build/` may be a link to a folder elsewhere. Stages rerun only when the content of their inputs changes.
 CI runs `.ci/run`: `make test`, the two `signoff run --only` commands above, the slice's flow through
 placement with `make check-floorplan CHECK_LEVELS=trs_slice`, the top's synthesis, and `signoff run --early`
-on the slice's global placement and the top's synthesized netlist. On a clean clone of commit 8dd34ea with
-15 cores it took 16 min 41 s with all nine steps passing, run at low priority beside a slice sign-off run
-and the top's route trial (run 036). The `lock`
+on the slice's global placement and the top's synthesized netlist. On a clean clone of commit 844fab8 with
+15 cores it took 12 min 2 s with all nine steps passing, run at low priority beside the top's route stage
+(run 036). The `lock`
 check reads N/A there, since a clone has no locked copies beside it.
 
 ## Status
