@@ -137,6 +137,10 @@ multiplexer to the register port's ``read_hold[0]``, a single-cycle path on glob
 Since the top's global placement does not converge (below), the fall in overflow is not taken as the
 effect of a change in the flow: the RTL, the slice's pins and the first placement's stop all differ.
 
+The route stage was then started on the tree database. Its global route left 7,314 units of overflow
+(usage 47.55%), and the run was stopped in the detailed router's pin access, since a detailed route
+with that overflow and setup near -540 ps would not converge.
+
 Route trials on run 035's top (the same settings) show where its overflow rose from run 034's 7,319
 units:
 

@@ -168,7 +168,8 @@ Open, each listed in `signoff/pending` with its figure:
   without the scan ports reads -537.4 ps on global-route wires (`access_addr[2]` to the register port's
   `read_hold[0]`). Run 036 traced run 035's rise in overflow to
   global placement, which does not converge at the top and put 40% of the banks' registers west of the
-  middle, so the west half's cuts over the data macros overflow. It has not been routed.
+  middle, so the west half's cuts over the data macros overflow. The route stage's global route left
+  7,314 units, so its detailed route was stopped, and the top has not been routed.
 - Top, last routed layout (run 018, on the old outline and RTL): its sign-off fails equiv, rtl, routing,
   ir, drc, lvs, clocks and levels and leaves slack and electrical open (setup -359.0 ps, hold
   -269.6 ps), and its die area of 95,273 um2 exceeds the frozen outline's. Its routed tree (own
