@@ -16,11 +16,12 @@ set_thread_count $::env(THREADS)
 
 set trunk_layers [env_or TRUNK_LAYERS {M5 M6}]
 set input        [env_or PATCH_INPUT 5_4_eco]
+set stage        [env_or PATCH_STAGE 5_5_patch]
 
 load_design $build_dir/$input.odb
 
 set ::clock_tree_built 1
-read_constraints $sdc_func $build_dir/5_5_patch.sdc.log
+read_constraints $sdc_func $build_dir/$stage.sdc.log
 
 # Scan enable is free, as in the earlier repairs, so that shift paths are
 # repaired too.
@@ -29,7 +30,7 @@ foreach port [get_ports -quiet scan_en] {
 }
 
 set block [ord::get_db_block]
-set report $build_dir/5_5_patch.rpt
+set report $build_dir/$stage.rpt
 file delete $report
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
@@ -82,9 +83,9 @@ proc slew_violators {} {
 
 # Extraction drops the router's patches, and this stage keeps the routed
 # wires, so they are extracted in a session of their own.
-if {[catch {exec env EXTRACT_DB=$build_dir/$input.odb EXTRACT_SPEF=$build_dir/5_5_patch.before.spef \
+if {[catch {exec env EXTRACT_DB=$build_dir/$input.odb EXTRACT_SPEF=$build_dir/$stage.before.spef \
               [info nameofexecutable] -no_init -exit flow/extract_spef.tcl \
-              > $build_dir/5_5_patch.extract.log 2>@1} message]} {
+              > $build_dir/$stage.extract.log 2>@1} message]} {
   flow_fail "extraction of the routed database failed: $message"
 }
 
@@ -92,7 +93,7 @@ if {[catch {exec env EXTRACT_DB=$build_dir/$input.odb EXTRACT_SPEF=$build_dir/5_
 # others keep their extracted parasitics.
 estimate_parasitics -placement
 foreach corner {SS_aged TT FF} {
-  read_spef -corner $corner $build_dir/5_5_patch.before.spef
+  read_spef -corner $corner $build_dir/$stage.before.spef
 }
 report_state "Before repair, extracted parasitics"
 tee -file $report -append -quiet {report_check_types -max_slew -violators -max_count 10}
@@ -107,6 +108,22 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# With PATCH_SETUP_MARGIN set, func paths within that margin of a setup miss
+# get faster threshold-voltage flavours first, in their own footprints, so
+# that the new route's detours have room: the final stage of run 036 met
+# setup by 0.5 ps. Scan enable is held at 0 for it, as in the func mode.
+set setup_margin [env_or PATCH_SETUP_MARGIN ""]
+if {$setup_margin ne ""} {
+  foreach port [get_ports -quiet scan_en] {
+    set_case_analysis 0 $port
+  }
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 100
+  report_state "After the setup repair by threshold voltage, scan enable at 0"
+  foreach port [get_ports -quiet scan_en] {
+    unset_case_analysis $port
+  }
+}
 
 # The generic repair (transition with 20% margin, hold with 8 ps) added 317
 # cells on run 030's layout, and their nets could not be routed again without
@@ -165,6 +182,56 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "Repair: $patch_index delay cells at hold endpoints"
 
+# A net with PATCH_DRIVER_LOADS slow loads or more gets a stronger driver
+# instead of a buffer at each load: on run 036's layout the BUFx2 place9794
+# drove seven such buffers spread over 33 um, all at 123 ps. The default of 0
+# leaves every net to the split below.
+proc stronger_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^BUFx([0-9]+)f?(_ASAP7_75t_(L|R|SL))$} $name -> size suffix]} {
+    return NULL
+  }
+  if {$size <= 4} {
+    set stronger BUFx8$suffix
+  } elseif {$size <= 8} {
+    set stronger BUFx12f$suffix
+  } else {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stronger]
+}
+
+set driver_loads [env_or PATCH_DRIVER_LOADS 0]
+set driver_nets  {}
+set driver_swaps {}
+if {$driver_loads > 0} {
+  set slow_loads [dict create]
+  dict for {name slew} [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      dict lappend slow_loads [$net getName] $name
+    }
+  }
+  dict for {net_name names} $slow_loads {
+    if {[llength $names] < $driver_loads} {
+      continue
+    }
+    set driver [net_driver_pin [get_pins [lindex $names 0]]]
+    if {$driver eq ""} {
+      continue
+    }
+    set master [stronger_master [$driver getInst]]
+    if {$master ne "NULL"} {
+      lappend driver_swaps [$driver getInst] $master
+      lappend driver_nets $net_name
+    }
+  }
+}
+
 # A data pin over 100 ps, or one whose driver is SLVT already, gets a buffer
 # halfway along its wire. On run 030's layout an SLVT driver brought 34 of
 # 54 pins under the limit, and none of those over 100 ps.
@@ -177,7 +244,7 @@ dict for {name slew} [slew_violators] {
   }
   set iterm [sta::sta_to_db_pin $pin]
   set driver [net_driver_pin $pin]
-  if {$driver eq "" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+  if {$driver eq "" || [[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getNet] getName] in $driver_nets} {
     continue
   }
   if {$slew <= 100.0 && [flavor_master [$driver getInst] SL] ne "NULL"} {
@@ -191,6 +258,10 @@ dict for {name slew} [slew_violators] {
   incr split_index
 }
 puts "Repair: $split_index wires split"
+foreach {inst master} $driver_swaps {
+  $inst swapMaster $master
+}
+puts "Repair: [expr {[llength $driver_swaps] / 2}] drivers of multi-load nets made stronger"
 
 # Drivers of the pins still over the limit to SLVT. Clock buffers keep their
 # flavour: an SLVT head made the register tree's root wire slower at the aged
@@ -231,7 +302,7 @@ detailed_placement -max_displacement {30 30}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_legal_placement $build_dir/5_5_patch.check_placement.rpt
+check_legal_placement $build_dir/$stage.check_placement.rpt
 global_connect
 
 # ------------------------------------------------------------------------------
@@ -271,10 +342,18 @@ set rerouted [destroy_net_wires $changed]
 # generic repair of run 031, and at 2,349 (shorts and end-of-line keep-outs
 # round the 73 new cells, unchanged over two rounds) after the targeted repair
 # of run 036. So every signal wire goes after the incremental global route,
-# and PATCH_ROUTE=changed keeps the others.
+# and PATCH_ROUTE=changed keeps the others. Routing only the nets of the
+# cells within 3 um of the second round's 20 changes (run 037) fared no
+# better: the router stayed at 4,036 violations from its 10th to its 64th
+# pass, spread over the whole slice and not beside the changes, so wires
+# kept from a routed database do not route again clean here.
 set route_mode [env_or PATCH_ROUTE all]
+set drc_rounds [env_or PATCH_DRC_ROUNDS 2]
+if {$route_mode ni {all changed}} {
+  flow_fail "PATCH_ROUTE must be all or changed, not '$route_mode'"
+}
 
-global_route -end_incremental -congestion_report_file $build_dir/5_5_patch.congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $build_dir/$stage.congestion.rpt -allow_congestion
 report_state "After repair, extracted and estimated parasitics"
 if {$route_mode eq "all"} {
   set rerouted 0
@@ -298,8 +377,8 @@ tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance 
 # a net that the repair left alone. The wires of that pin's cell and of the
 # cells beside it in its row then go as well, and the route starts again,
 # at most eight times.
-set drc_report $build_dir/5_5_patch.drc.rpt
-set log_path   [env_or PATCH_LOG $build_dir/5_5_patch.log]
+set drc_report $build_dir/$stage.drc.rpt
+set log_path   [env_or PATCH_LOG $build_dir/$stage.log]
 set reach      [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 
 proc row_neighbours {inst reach} {
@@ -393,7 +472,7 @@ for {set round 0} {1} {incr round} {
     close $channel
   }
   set violations [count_violations $drc_report]
-  if {$violations == 0 || $round >= 2} {
+  if {$violations == 0 || $round >= $drc_rounds} {
     break
   }
   set nets [violation_nets $drc_report]
@@ -408,7 +487,7 @@ for {set round 0} {1} {incr round} {
   close $channel
 }
 
-write_db $build_dir/5_5_patch.odb
+write_db $build_dir/$stage.odb
 
 set channel [open $report a]
 puts $channel "\nDetailed route"

@@ -26,7 +26,10 @@ TRUNK_LAYERS            = $(TRUNK_LAYERS_$(LEVEL))
 # minutes, so it gets 10, still without the trunk rule, and any overflow left
 # goes to the detailed router, which runs to convergence.
 ROUTE_ENV_trs_slice     = ROUTE_REPAIR=0 ROUTE_DRT_ITERATIONS=6
-ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0
+# On the top's overflow the router's passes take about an hour each (67 and
+# 69 minutes for the first two in run 018), so it stops after its second
+# (passes 0 and 1) and sign-off's routing check judges what is left.
+ROUTE_ENV_trs_top       = ROUTE_ITERATIONS=10 ROUTE_ALLOW_OVERFLOW=1 ROUTE_REPAIR=0 ROUTE_TRUNK_RULE=0 ROUTE_DRT_ITERATIONS=1
 
 # The slice's final stage reads the database of the repair on the extracted
 # parasitics (make eco-extracted), which follows the timing repair on routed
@@ -53,11 +56,19 @@ ECO_ENV_trs_slice       =
 # incremental route, which reroutes the nets that it changes, takes up what
 # is left; the final stage's report counts any violation that remains.
 EXTRACTED_ENV_trs_slice = ECO_DRT_ITERATIONS=52
-FINAL_INPUT_trs_slice   = 5_5_patch
+# A second round of the last repair (make eco-touch) takes the pins that are
+# still slow on the last repair's new wires. It gives a net with three slow
+# loads or more a stronger driver, since the first round's buffer at each load
+# left the BUFx2 place9794 driving seven of them at 123 ps (run 036), and
+# first gives func paths within 15 ps of a setup miss faster flavours, since
+# the route that follows moves every wire again.
+TOUCH_ENV_trs_slice     = PATCH_INPUT=5_5_patch PATCH_STAGE=5_6_touch PATCH_DRIVER_LOADS=3 PATCH_SETUP_MARGIN=15
+FINAL_INPUT_trs_slice   = 5_6_touch
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(or $(FINAL_NEEDS_$(FINAL_INPUT)),route)
 FINAL_NEEDS_5_4_eco     = eco-extracted
 FINAL_NEEDS_5_5_patch   = eco-patch
+FINAL_NEEDS_5_6_touch   = eco-touch
 
 # The top's layout takes in the routed slice's layout and abstract.
 FINAL_INPUTS_trs_top    = $(BUILD)/trs_slice/6_final.stamp $(BUILD)/trs_slice/6_views.stamp
@@ -72,9 +83,9 @@ PIN_ACCESS_UM          ?= 0.5
 
 export CTS_INPUT TRUNK_LAYERS PYTHON
 
-.PHONY: cts route eco eco-extracted eco-patch final route-trial picture-final check-clock-layers test-check-clock-layers \
+.PHONY: cts route eco eco-extracted eco-patch eco-touch final route-trial picture-final check-clock-layers test-check-clock-layers \
         check-clock-transition test-check-clock-transition \
-        cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice final-slice check-clock-layers-slice \
+        cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice eco-touch-slice final-slice check-clock-layers-slice \
         check-clock-transition-slice cts-top route-top final-top check-clock-layers-top check-clock-transition-top
 
 # ============================================================================
@@ -110,6 +121,12 @@ eco-patch: eco-extracted
 	    $(PNR_INPUTS) flow/eco_patch.tcl flow/extract_spef.tcl $(PNR_DIR)/5_4_eco.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(ECO_ENV_$(LEVEL))),\
 	    $(ECO_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) PATCH_LOG=$(PNR_DIR)/5_5_patch.log $(call run_openroad,flow/eco_patch.tcl,$(PNR_DIR)/5_5_patch.log))
 	@sed -n '/^Before repair/,$$p' $(PNR_DIR)/5_5_patch.rpt
+
+eco-touch: eco-patch
+	$(call stamped,second round of the last repair $(LEVEL),$(PNR_DIR)/5_6_touch.stamp,\
+	    $(PNR_INPUTS) flow/eco_patch.tcl flow/extract_spef.tcl $(PNR_DIR)/5_5_patch.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(TOUCH_ENV_$(LEVEL))),\
+	    $(TOUCH_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) PATCH_LOG=$(PNR_DIR)/5_6_touch.log $(call run_openroad,flow/eco_patch.tcl,$(PNR_DIR)/5_6_touch.log))
+	@sed -n '/^Before repair/,$$p' $(PNR_DIR)/5_6_touch.rpt
 
 final: $(FINAL_NEEDS)
 	$(call stamped,final $(LEVEL),$(PNR_DIR)/6_final.stamp,\
@@ -226,7 +243,7 @@ test: test-check-clock-transition
 # Per-level names
 # ============================================================================
 
-cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice final-slice check-clock-layers-slice check-clock-transition-slice:
+cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice eco-touch-slice final-slice check-clock-layers-slice check-clock-transition-slice:
 	$(MAKE) --no-print-directory $(patsubst %-slice,%,$@) LEVEL=trs_slice
 
 cts-top route-top final-top check-clock-layers-top check-clock-transition-top:
