@@ -77,8 +77,7 @@ It runs the project's own checks and their failing cases (the grade's kit script
 the four-state check after reset, the documents' build, the bump script on a grid without VSS straps, the
 cell class report on a cell of no class and on a DEF that cannot be read, the clock-net transition check on a
 small netlist with an overloaded gated leaf, a clock without registers and a missing SPEF, and the register
-port's read capture window on the RTL and on a port that reloads `read_hold` after a core reset). The capture
-window check fails on the present RTL, so `make test` fails until the register port is mended. Other
+port's read capture window on the RTL and on a port that reloads `read_hold` after a core reset). Other
 targets:
 
 | Command | What it does |
@@ -91,7 +90,8 @@ targets:
 | `make cts`, `make route`, `make final` | clock tree, routing and fill, GDS, netlist and SPEF of one level |
 | `make eco LEVEL=trs_slice` | timing repair on the routed slice: every wire removed, a new global route, repair on its parasitics and a new detailed route (run 017; at the top it did not finish, run 019) |
 | `make eco-extracted LEVEL=trs_slice` | the same repair again on the extracted parasitics of `make eco`'s route, a buffer beside each new delay cell whose net spans more than 10 um once legalized (run 035), then a new global and detailed route, capped at 52 router passes (run 028) |
-| `make eco-patch LEVEL=trs_slice` | the last repair, on the extracted wires of `make eco-extracted`'s route: a delay cell at each hold endpoint under 3 ps where setup allows it, a buffer halfway along slow data wires and SLVT drivers for the other slow pins (clock buffers keep their flavour); every signal wire is then routed again within its guides (`PATCH_ROUTE=changed` routes only the nets that it changes), and the slice's final stage reads its output (runs 032 and 036) |
+| `make eco-patch LEVEL=trs_slice` | the last repair, on the extracted wires of `make eco-extracted`'s route: a delay cell at each hold endpoint under 3 ps where setup allows it, a buffer halfway along slow data wires and SLVT drivers for the other slow pins (clock buffers keep their flavour); every signal wire is then routed again within its guides (`PATCH_ROUTE=changed` routes only the nets that it changes) (runs 032 and 036) |
+| `make eco-touch LEVEL=trs_slice` | a second round of the last repair on the extracted wires of `make eco-patch`'s route: func paths within 15 ps of a setup miss get faster flavours in their own footprints, a net with three slow loads or more gets a stronger driver instead of a buffer at each load, the rest as in the first round, and every signal wire is routed again; the slice's final stage reads its output (run 037) |
 | `make scan-hops LEVEL=...` | a report on the tree database: what each hold cell feeds, and scan hops on one leaf, behind one clock gate or between gates |
 | `make route-trial LEVEL=... TRIAL_DB=...` | a global route of any placed database, overflow allowed, to judge a floorplan |
 | `make abstract LEVEL=trs_slice` | the slice's LEF and its Liberty for each corner from the routed slice, one corner a session |
