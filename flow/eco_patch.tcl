@@ -64,23 +64,7 @@ proc flavor_master {inst flavor} {
 }
 
 # Pins over the transition limit, from the checker's own report
-# With PATCH_SLEW_TARGET (ps) set, every pin above that target counts, so
-# that a round can leave room under the limit for the new route's detours.
 proc slew_violators {} {
-  set target [env_or PATCH_SLEW_TARGET ""]
-  if {$target ne ""} {
-    sta::with_output_to_variable text {report_check_types -max_slew -max_count 2000}
-    set pins [dict create]
-    foreach line [split $text "\n"] {
-      if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line -> pin slew]
-          && $slew > $target} {
-        if {![dict exists $pins $pin] || [dict get $pins $pin] < $slew} {
-          dict set pins $pin $slew
-        }
-      }
-    }
-    return $pins
-  }
   sta::with_output_to_variable text {report_check_types -max_slew -violators -max_count 1000}
   set pins [dict create]
   foreach line [split $text "\n"] {
@@ -265,18 +249,6 @@ dict for {name slew} [slew_violators] {
   }
   if {$slew <= 100.0 && [flavor_master [$driver getInst] SL] ne "NULL"} {
     continue
-  }
-  # With PATCH_DRIVER_SLVT=1, a pin up to 100 ps whose driver is an SLVT
-  # buffer already gets a stronger driver: on run 037's second round the
-  # three pins left over (90.1 to 91.7 ps) sat at the end of 69 um wires
-  # across the west macro, where no buffer can stand halfway.
-  if {[env_or PATCH_DRIVER_SLVT 0] && $slew <= 100.0} {
-    set master [stronger_master [$driver getInst]]
-    if {$master ne "NULL" && [[$iterm getNet] getName] ni $driver_nets} {
-      lappend driver_swaps [$driver getInst] $master
-      lappend driver_nets [[$iterm getNet] getName]
-      continue
-    }
   }
   lassign [$driver getAvgXY] found x0 y0
   lassign [$iterm getAvgXY] found x1 y1

@@ -63,18 +63,16 @@ EXTRACTED_ENV_trs_slice = ECO_DRT_ITERATIONS=52
 # first gives func paths within 15 ps of a setup miss faster flavours, since
 # the route that follows moves every wire again.
 TOUCH_ENV_trs_slice     = PATCH_INPUT=5_5_patch PATCH_STAGE=5_6_touch PATCH_DRIVER_LOADS=3 PATCH_SETUP_MARGIN=15
-# A third round (make eco-touch2) counts every pin above 86 ps, since the
-# second round's new route left three pins at 90.1 to 91.7 ps, at the ends
-# of wires across the west macro whose SLVT drivers now become stronger.
-TOUCH2_ENV_trs_slice    = PATCH_INPUT=5_6_touch PATCH_STAGE=5_7_touch PATCH_DRIVER_LOADS=3 PATCH_SETUP_MARGIN=15 \
-                          PATCH_SLEW_TARGET=86 PATCH_DRIVER_SLVT=1
-FINAL_INPUT_trs_slice   = 5_7_touch
+# A third round (pins above 86 ps counted, SLVT buffer drivers made
+# stronger) left 3 pins over again on its new route, worst 123.2 ps, against
+# the second round's 90.1 to 91.7 ps, so the final stage reads the second
+# round (run 037; the third round's stage ran at commit 85727cd).
+FINAL_INPUT_trs_slice   = 5_6_touch
 FINAL_INPUT             = $(or $(FINAL_INPUT_$(LEVEL)),5_2_route)
 FINAL_NEEDS             = $(or $(FINAL_NEEDS_$(FINAL_INPUT)),route)
 FINAL_NEEDS_5_4_eco     = eco-extracted
 FINAL_NEEDS_5_5_patch   = eco-patch
 FINAL_NEEDS_5_6_touch   = eco-touch
-FINAL_NEEDS_5_7_touch   = eco-touch2
 
 # The top's layout takes in the routed slice's layout and abstract.
 FINAL_INPUTS_trs_top    = $(BUILD)/trs_slice/6_final.stamp $(BUILD)/trs_slice/6_views.stamp
@@ -89,9 +87,9 @@ PIN_ACCESS_UM          ?= 0.5
 
 export CTS_INPUT TRUNK_LAYERS PYTHON
 
-.PHONY: cts route eco eco-extracted eco-patch eco-touch eco-touch2 final route-trial picture-final check-clock-layers test-check-clock-layers \
+.PHONY: cts route eco eco-extracted eco-patch eco-touch final route-trial picture-final check-clock-layers test-check-clock-layers \
         check-clock-transition test-check-clock-transition \
-        cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice eco-touch-slice eco-touch2-slice final-slice check-clock-layers-slice \
+        cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice eco-touch-slice final-slice check-clock-layers-slice \
         check-clock-transition-slice cts-top route-top final-top check-clock-layers-top check-clock-transition-top
 
 # ============================================================================
@@ -133,12 +131,6 @@ eco-touch: eco-patch
 	    $(PNR_INPUTS) flow/eco_patch.tcl flow/extract_spef.tcl $(PNR_DIR)/5_5_patch.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(TOUCH_ENV_$(LEVEL))),\
 	    $(TOUCH_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) PATCH_LOG=$(PNR_DIR)/5_6_touch.log $(call run_openroad,flow/eco_patch.tcl,$(PNR_DIR)/5_6_touch.log))
 	@sed -n '/^Before repair/,$$p' $(PNR_DIR)/5_6_touch.rpt
-
-eco-touch2: eco-touch
-	$(call stamped,third round of the last repair $(LEVEL),$(PNR_DIR)/5_7_touch.stamp,\
-	    $(PNR_INPUTS) flow/eco_patch.tcl flow/extract_spef.tcl $(PNR_DIR)/5_6_touch.stamp constraints/$(LEVEL).func.sdc,$(strip $(LEVEL) $(FLOW_THREADS) $(TRUNK_LAYERS) $(TOUCH2_ENV_$(LEVEL))),\
-	    $(TOUCH2_ENV_$(LEVEL)) THREADS=$(FLOW_THREADS) PATCH_LOG=$(PNR_DIR)/5_7_touch.log $(call run_openroad,flow/eco_patch.tcl,$(PNR_DIR)/5_7_touch.log))
-	@sed -n '/^Before repair/,$$p' $(PNR_DIR)/5_7_touch.rpt
 
 final: $(FINAL_NEEDS)
 	$(call stamped,final $(LEVEL),$(PNR_DIR)/6_final.stamp,\
@@ -255,7 +247,7 @@ test: test-check-clock-transition
 # Per-level names
 # ============================================================================
 
-cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice eco-touch-slice eco-touch2-slice final-slice check-clock-layers-slice check-clock-transition-slice:
+cts-slice route-slice eco-slice eco-extracted-slice eco-patch-slice eco-touch-slice final-slice check-clock-layers-slice check-clock-transition-slice:
 	$(MAKE) --no-print-directory $(patsubst %-slice,%,$@) LEVEL=trs_slice
 
 cts-top route-top final-top check-clock-layers-top check-clock-transition-top:
