@@ -115,6 +115,12 @@ set_false_path -hold -from [get_ports {core_rst_n csr_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks csr_clk]
 
+# scan_en, timed on core_clk with the 4 ns budget of every shift-mode port,
+# also reaches the test enables of the csr_clk clock gates of chain 8. It is
+# bound there by the shift period, as on its own clock, rather than by the
+# core period of the crossing above.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks csr_clk]
+
 # The two clocks have no phase relation, so hold between them is meaningless.
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks csr_clk]
