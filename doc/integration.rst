@@ -16,13 +16,12 @@ logic and cache macros along its south edge. It is built on ASAP7 for the
 ten-year, 100 C grade at 850 MHz, and its design and ports are given in the
 TRS Specification and the TRS Interface Specification.
 
-The block is **not signed off**. The top has not been routed on its frozen
-outline. Its last routed layout (run 018, on an earlier outline) left 67,624
-router violations and misses setup by 359.0 ps and hold by 269.6 ps, and the
-rebuilt top of run 022, also placed before the outline was frozen, is routed
-with 49,918 router violations and has not been through sign-off. Every figure
-below names the run that gave it, and the figures of the top will change with
-the closure work in progress. Section 10 lists what is open.
+The block is **not signed off**. The top is routed on its frozen outline
+(run 037), but its router was stopped after two passes with 199,143
+violations, and on that layout it misses setup by 674.0 ps at ``SS_aged``
+and hold by 182.8 ps at FF. Every figure below names the run that gave it,
+and the figures of the top will change with the closure work in progress.
+Section 10 lists what is open.
 
 The main figures are given below.
 
@@ -397,13 +396,19 @@ kit`` runs in the new place.
 The block is not signed off at either level, and the items below affect
 integration.
 
-- The top's routed layout is run 018's, with 67,624 router violations and
-  2,415 LVS shorts. The rebuilt top of run 022 (49,918 violations) has not
-  been signed off, and its views have not been written.
-- Setup misses by 359.0 ps at ``SS_aged`` (slice requests to the data
-  macros) and hold by 269.6 ps at FF (the fill buffer) in run 018. The slice
-  meets setup and hold and misses its transition limit on 20 data pins, and
-  its clock nets stay within 60 ps (run 036).
+- The top's routed layout (run 037) has 199,143 router violations, 54,986
+  shorts between nets by sign-off's count, and no opens; its drc, lvs and IR
+  drop were not run on it, and its views have not been written.
+- The top misses setup by 674.0 ps at ``SS_aged`` (at the scan inputs of
+  slice 0 in the functional mode) and hold by 182.8 ps at FF (bank 2's
+  miss queue), and 11,597 pins miss the transition limit at ``SS_aged``
+  (run 037). The slice meets setup and hold and misses its transition limit
+  on 3 data pins by at most 1.7 ps, and its clock nets stay within 60 ps
+  (run 037).
+- The north pins of the box-test interfaces are wired straight to the slice
+  pins below them, so the slices' own port buffers and registers drive and
+  take them; the top has no buffer of its own at those 3,652 ports, which
+  sign-off's electrical check requires (run 037).
 - The slice's registered inputs assume a minimum outside delay of 25 ps, the
   least clock-to-output of a top flop at FF. A top flop clocked earlier than
   the slices' mean must be held by the top's own hold repair against the
@@ -413,7 +418,7 @@ integration.
 - The top's IR drop has not been measured by sign-off on its present grid
   (section 6.2), and no share is set for the chip.
 - The SRAMs are empty in the GDS and timed by typical views (section 8.2).
-- Clock trunk wires run below their layers in both levels (169 shapes in the
-  slice, run 036, and 1,298 in the top, run 018).
+- Clock trunk wires run below their layers in both levels (158 shapes in the
+  slice and 670 in the top, run 037).
 
 The README lists every open item with its figure.

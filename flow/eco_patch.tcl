@@ -343,8 +343,8 @@ set rerouted [destroy_net_wires $changed]
 # round the 73 new cells, unchanged over two rounds) after the targeted repair
 # of run 036. So every signal wire goes after the incremental global route,
 # and PATCH_ROUTE=changed keeps the others. Routing only the nets of the
-# cells within 3 um of the second round's 20 changes (run 037) fared no
-# better: the router stayed at 4,036 violations from its 10th to its 64th
+# cells within 3 um of the second round's changes (run 037) fared no
+# better: the router reached 4,036 violations by its 10th pass and 4,034 by its 64th
 # pass, spread over the whole slice and not beside the changes, so wires
 # kept from a routed database do not route again clean here.
 set route_mode [env_or PATCH_ROUTE all]

@@ -90,6 +90,11 @@ Run    Level      Commit   Stage         WNS ps  TNS ps    Hold   Overflow   DRC
 036    trs_top    31dfb14  placement     -165.9  -2,628                               88,795 die
 036    trs_top    31dfb14  clock tree    -210.7  -893.9    -19.7                      88,795 die
 036    trs_top    31dfb14  GR tree DB    -537.4                     6,181               88,795 die
+037    trs_slice  a5b672f  final         +20.5   0         +5.9              0
+037    trs_slice  85727cd  final         +10.8   0         +5.6              0
+037    trs_slice  cf251cc  sign-off      +20.5   0         +5.9   0          0        5,235
+037    trs_top    a5b672f  final         -655.1  -148,854  -183   7,314      199,143  88,795 die
+037    trs_top    a5b672f  sign-off      -674.0  -149,100  -183   7,314      199,143  88,795 die
 =====  =========  =======  ============  ======  ========  =====  =========  =======  ==============
 
 The area of run 001 counts cells and macros of each level; that of runs 002, 004 and 005 the placed
@@ -195,6 +200,13 @@ minimum delay on the registered inputs and a reserve along the south pins. Its s
 repair on extracted wires ran at commit d2e3108 and the last repair and final stage at commit 9049d56,
 whose other changes leave the earlier stages as they were; its area is sign-off's cell area. The top
 was rebuilt on the RTL with the read-capture mend and run 036's slice views, through its tree.
+
+Run 037 gave the slice's last repair a second round (commit a5b672f; its first row, the final stage's
+extraction) and a third round as a trial (commit 85727cd, not kept), and signed off the second round
+(commit cf251cc; area: sign-off's cell area). The top's route stage ran on run 036's tree database
+with its router stopped after two passes; its rows are the final stage's extraction and a sign-off
+run without the function checks, drc, lvs, power and ir (DRC column: the router's count after its
+second pass; TNS of the sign-off row: the sum of the misses that sign-off gives).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each level, as written
 by ``signoff run ... --record`` (run 036 for the slice, run 018 for the top); the check record compares

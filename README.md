@@ -7,17 +7,20 @@ child hits. It is built as four placements of one hardened partition (`trs_slice
 a top level (`trs_top`) that holds the four-bank node cache, the crossbar, the memory arbiter, the prefetch
 throttle and the register port. The target is ASAP7 at 850 MHz (1.176 ns) at the ten-year aged slow corner.
 
-![trs_slice after routing, run 036](runs/img/trs_slice_final_run036.png)
+![trs_slice after routing, run 037](runs/img/trs_slice_final_run037.png)
 
 The design is **not signed off**, and no run has given SIGNOFF PASS at either level. The RTL, testbench,
 models, constraints and the flow of both levels exist at full size. The slice's sign-off figures of record
-are those of run 036 (slice flow of commit 9049d56, pictured above): SIGNOFF OPEN with 26 checks passing and electrical open, setup met by
-0.5 ps and hold by 3.1 ps, and 20 data pins over the 90 ps transition limit at SS_aged. Its clock nets stay
-within the specified 60 ps (worst 57.5 ps by `make check-clock-transition-slice`), which sign-off itself
-cannot judge. The top has not been routed on its frozen outline, and its sign-off figures are still those
-of run 018, on an earlier outline and RTL. Every open item stands in `signoff/pending` with its figure,
-and those that affect chip integration are also listed in the TRS Integration Notes, section 10. The run
-records in `runs/` tell how each figure was reached.
+are those of run 037 (slice flow of commit cf251cc, pictured above): SIGNOFF OPEN with 27 checks passing
+and electrical open, setup met by 20.5 ps and hold by 5.9 ps, and 3 data pins at 90.1 to 91.7 ps against
+the 90 ps transition limit at SS_aged. Its clock nets stay within the specified 60 ps (worst 56.9 ps by
+`make check-clock-transition-slice`), which sign-off itself cannot judge. The top is routed on its frozen
+outline for the first time (run 037), but its router was stopped after two passes with 199,143
+violations, so its layout is not clean: its sign-off run (every check but the function, drc, lvs, power
+and ir checks) gives setup -674.0 ps at SS_aged and hold -182.8 ps at FF, and its nine scan chains shift
+on the routed netlists. Every open item stands in `signoff/pending` with its figure, and those that
+affect chip integration are also listed in the TRS Integration Notes, section 10. The run records in
+`runs/` tell how each figure was reached.
 
 ## Targets and results
 
@@ -27,8 +30,8 @@ Each figure names the run that gave it. Run records are in `runs/`.
 |---|---|---|---|
 | Node dispatches per bank per cycle, sustained workload | at least 0.5 | 0.617 | `signoff --only bench`, run `+test=workload`, commit de0f332 |
 | Box result to next dispatch on a hit, idle slice and bank | at most 11 cycles | 10 cycles (15 to 17 after a loss to a read of its own kind, where 14 to 17 are specified for one loss through the bypass) | run `+test=latency`, commit de0f332 |
-| Testbench runs passing | 12 of 12 | 12 of 12 runs (15 tests) in RTL with the register port mend of run 036; gate level on run 036's slice (3 random seeds and all ones, synthesized and final netlists): 24 of 24; top gate level 24 of 24 on run 018 | `signoff run --only lock,design,bench` and the slice's `signoff run`, runs 036 and 018 |
-| Mutants caught, general and control | 85% and 70% | top: 29 of 30 (97%), 17 of 20 (85%); the survivor in the register port is caught only by `make capture-window` (run 036); slice: 26 of 30 (87%), 16 of 20 (80%) on run 036's sign-off | `signoff --only mutants` (top) and the slice's `signoff run`, run 036 |
+| Testbench runs passing | 12 of 12 | 12 of 12 runs (15 tests) in RTL with the register port mend of run 036; gate level on run 037's slice (3 random seeds and all ones, synthesized and final netlists): 24 of 24; top gate level 24 of 24 on run 018 | `signoff run --only lock,design,bench` and the slice's `signoff run`, runs 036, 037 and 018 |
+| Mutants caught, general and control | 85% and 70% | top: 29 of 30 (97%), 17 of 20 (85%); the survivor in the register port is caught only by `make capture-window` (run 036); slice: 26 of 30 (87%), 16 of 20 (80%) on run 037's sign-off | `signoff --only mutants` (top, run 036) and the slice's `signoff run` (run 037) |
 | RTL lines and branches covered | 90% | 100% and 99.5% | `signoff --only coverage`, run 036 |
 | Cells, slice partition | about 26,000 (bar 52,000) | 22,744 synthesized; 33,312 placed after the repair on routed wires: 21,389 logic, 8,129 repair buffers, inverters and clones, 2,426 hold, 943 clock tree and 425 scan cells (`make cell-classes-slice`) | run 027 |
 | Cells, top level | about 18,000 (bar 36,000) | 45,922 synthesized with the relay registers (run 027); 81,150 after the tree with 8,940 hold cells on the frozen RTL (run 012, commit e4eef86) | runs 012 and 027 |
@@ -37,14 +40,14 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | Setup slack at SS_aged after placement, slice | about -60 ps or better | +54.5 ps (ideal clocks) | run 027 |
 | Setup slack at SS_aged after placement, top | about -60 ps or better | -57.0 ps without the scan ports, -213.9 ps at the scan ports of the slices before the chains are stitched; after the tree's repair -278.0 ps at the slices' scan inputs (open) | run 030 (commit 7104b7b; run 029: +22.9 ps after global placement) |
 | Starting utilization of the outline | 52% | 52.0%, die 419.47 x 211.68 um (88,795 um2), slices 98.93 x 114.75 um | run 024 |
-| Clock insertion and skew, slice | 240 ps and 50 ps | 192.8 to 285.1 ps and 92.2 ps on the final stage's extraction (open); sign-off's clocks check reads a latency of 246.4 ps and a skew of 50.1 ps and passes | run 036 (commit 9049d56) |
-| Clock insertion to the slice pins, top | 220 ps | 131.5 to 177.3 ps (met); the top's registers 328.0 to 448.1 ps, mean 392.9 ps, against the slices' 375.6 ps, latest in the south strip (open), placement estimate after the tree; run 036: the top's registers 301.2 to 541.2 ps on the mended RTL (open) | run 032 (commit e4854d3; run 030: registers to 478.2 ps), run 036 (commit 31dfb14) |
+| Clock insertion and skew, slice | 240 ps and 50 ps | 190.8 to 283.2 ps and 92.4 ps on the final stage's extraction (open); sign-off's clocks check passes (mean 244.8 ps, port registers within 26.6 ps of it) | run 037 (commit cf251cc) |
+| Clock insertion to the slice pins, top | 220 ps | 131.5 to 177.3 ps (met); the top's registers 328.0 to 448.1 ps, mean 392.9 ps, against the slices' 375.6 ps, latest in the south strip (open), placement estimate after the tree; run 036: the top's registers 301.2 to 541.2 ps on the mended RTL (open); run 037 on the routed top's extraction: slice pins from 146.5 ps, the top's registers up to 702.8 ps (skew 556.3 ps, open) | run 032 (commit e4854d3; run 030: registers to 478.2 ps), runs 036 and 037 (commit 31dfb14) |
 | Clock insertion and skew, flat | 600 ps and 100 ps | 1,017.4 ps and 502.7 ps at SS_aged (open); flat setup -376.1 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF | `make flat-timing` on the routed top of run 018 with run 017's slice, commit a0d2708 |
-| Setup and hold after routing, every mode and corner | met | slice: setup +0.5 ps, hold +3.1 ps by sign-off (met), 20 pins over the 90 ps transition at SS_aged, worst 136.1 ps behind the last repair's buffers (open); top: setup -359.0 ps at SS_aged (met at TT and FF), hold -269.6 ps at FF, pulse width -19.0 ps on its dirty route (open) | slice run 036 (`signoff run`, commit 9049d56), top run 018 (`signoff run`, commit a0d2708) |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice: 0.49%, met on both rails; top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025 and not yet routed) | `signoff run`, slice run 036, top run 018 |
+| Setup and hold after routing, every mode and corner | met | slice: setup +20.5 ps, hold +5.9 ps by sign-off (met), 3 pins over the 90 ps transition at SS_aged, worst 91.7 ps, at the ends of wires across the west macro (open); top: setup -674.0 ps at SS_aged, -319.4 ps at TT and -154.6 ps at FF, hold -176.7 ps at SS_aged, -183.1 ps at TT and -182.8 ps at FF on its dirty route (open) | slice run 037 (`signoff run`, commit cf251cc), top run 037 (`signoff run --only`, top flow of commit a5b672f) |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice: 0.49%, met on both rails; top 4.11% on VDD, 4.38% on VSS at the slices (open; its grid and bump model were resized in run 025, and run 037's routed top was not run through ir) | `signoff run`, slice run 037, top run 018 |
 | SLVT share of cells | at most 32% | 0.9% slice, 3.3% top, 1.8% in all | `make check-slvt` on the routed run 017 slice and run 018 top |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 169 shapes below M5 (open); top: 1,298 shapes, 630 wires with about 686 of 14,159 um below M6 (open) | `make check-clock-layers-slice` and `-top`, slice run 036, top run 018 |
-| Clock-net transition at SS_aged | 60 ps | slice: 57.5 ps at most on 8,969 clock pins (met); top: not routed | `make check-clock-transition-slice`, run 036 |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | slice: 158 shapes below M5 (open); top: 670 shapes below M6 (667 on `core_clk`, 3 on `csr_clk`) (open) | `make check-clock-layers-slice` and `-top`, run 037 |
+| Clock-net transition at SS_aged | 60 ps | slice: 56.9 ps at most on 8,969 clock pins (met); top: 333 of 14,128 clock pins over, worst 437.3 ps at `clkbuf_leaf_28_core_clk/A` on its dirty route (open) | `make check-clock-transition-slice` and `-top`, run 037 |
 
 ## Layout
 
@@ -137,12 +140,12 @@ read capture after a core reset (run 036). The outline is fixed at
   its branches, and the testbench (twelve runs, 0.617 dispatches per bank per cycle, hit latency 10 cycles)
   with its mutants (top 30 of 30 and 17 of 20, slice 26 of 30 and 16 of 20) (run 026);
 - scan in both levels (8 slice chains, 9 top chains), ordered clock gate by clock gate (runs 014 and
-  016); the slice's chains shift on its routed netlist (`make scan-sim-slice`, run 036), and the top's
-  have not been shifted since run 020;
+  016); the slice's eight chains and the top's nine, with the slices' routed netlists linked in, shift
+  on the routed netlists (`make scan-sim-slice` and `make scan-sim-top`, run 037);
 - the slice on its new shape (98.93 x 114.75 um), with clock gates cloned by location (run 023), the
   mended grid (run 025), a clock root on single-width trunk wires and room kept along its south pins
   (run 036), routed to GDS with no router violation and run through `signoff run`: every check but
-  electrical passes, setup and hold among them (run 036);
+  electrical passes, setup and hold among them (run 037);
 - the top's band placed by design: relay registers in rows under their own slice, the line crossbar
   split by bit into rows stacked over each half's inner macro pair (run 034), scan twins that keep their placement group, a scan
   order that starts from the start pin's side, and a tree whose slice pins are reached in 161 ps on
@@ -154,33 +157,33 @@ read capture after a core reset (run 036). The outline is fixed at
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slice, figures of record (run 036, slice flow of commit 9049d56): SIGNOFF OPEN with 26 checks passing and electrical open. Setup (+0.5 ps),
-  hold (+3.1 ps), routing, drc, lvs, IR drop (0.49%) and the clocks check pass, and the clock nets stay
-  within 60 ps. At SS_aged 20 data pins stay over 90 ps (worst 136.1 ps), behind the buffers that the last
-  repair (`make eco-patch`) puts on each slow load pin: on a net with several slow loads the old driver
-  then drives all of them, and a buffer halfway along a wire can stand far from its load. The tree's
-  insertion of 192.8 to 285.1 ps and skew of 92.2 ps (final stage) exceed the plan's 240 ps and 50 ps, and
-  169 trunk shapes run below M5 (`runs/036_clock_root_south_reserve.rst`).
-- Top, latest build (run 036, top flow of commit 31dfb14 on the mended RTL and run 036's slice views):
-  taken through its clock tree, with setup -210.7 ps and hold -19.7 ps after the tree's repair and 5,750
-  hold and slew cells. The tree database's route trial (ten iterations, the route stage's reserves, rules off,
-  clocks propagated) leaves 6,181 units of overflow at 46.86% usage (run 035: 24,366), and the worst setup
-  without the scan ports reads -537.4 ps on global-route wires (`access_addr[2]` to the register port's
-  `read_hold[0]`). Run 036 traced run 035's rise in overflow to
-  global placement, which does not converge at the top and put 40% of the banks' registers west of the
-  middle, so the west half's cuts over the data macros overflow. The route stage's global route left
-  7,314 units, so its detailed route was stopped, and the top has not been routed.
-- Top, last routed layout (run 018, on the old outline and RTL): its sign-off fails equiv, rtl, routing,
-  ir, drc, lvs, clocks and levels and leaves slack and electrical open (setup -359.0 ps, hold
-  -269.6 ps), and its die area of 95,273 um2 exceeds the frozen outline's. Its routed tree (own
-  registers up to 1,081 ps), the flat clock (1,017 ps, skew 503 ps) and flat timing are run 018's.
-- The top's views (`make views-top`) need a routed top and have not been built from one.
+- Slice, figures of record (run 037, slice flow of commit cf251cc): SIGNOFF OPEN with 27 checks passing
+  and electrical open. Setup (+20.5 ps), hold (+5.9 ps), routing, drc, lvs, IR drop (0.49%) and the
+  clocks check pass, and the clock nets stay within 60 ps. At SS_aged 3 data pins stay over 90 ps
+  (91.7, 91.5 and 90.1 ps), at the ends of 69 um wires across the west macro. Each round of the last
+  repair routes every wire again, and its new detours decide which pins are slow (20 pins after the
+  first round, 3 after the second, 3 again, worst 123.2 ps, after a third). The tree's insertion of 190.8
+  to 283.2 ps and skew of 92.4 ps (final stage) exceed the plan's 240 ps and 50 ps, and 158 trunk shapes
+  run below M5 (`runs/037_repair_rounds_top_route.rst`).
+- Top, routed (run 037: run 036's tree database, route stage of commit a5b672f, slice views of run 037):
+  the global route left 7,314 units of overflow at 47.55% usage and the detailed router 199,143
+  violations after its second pass, where it was stopped. Its sign-off run, without the function
+  checks, drc, lvs, power and ir, passes lock, design, size, equiv, rtl, structure, crossings,
+  placement, macros, grid, corners, parasitics, sdc, constrained and exceptions, and leaves routing, slack, clocks,
+  electrical and levels open (setup -674.0 ps at SS_aged, hold -182.8 ps at FF; the 3,652 box-test ports
+  are wired straight to the slice pins with no port buffer of the top's own). Its core clock reaches the slice pins from 146.5 ps and the
+  top's registers up to 702.8 ps, 333 clock pins are over 60 ps and 670 trunk shapes run below M6. The
+  cause stays the one traced in run 036: the top's global placement does not converge, and the band's
+  cuts over the data macros overflow. The last sign-off of a top with its drc, lvs and ir is run 018's,
+  on the old outline and RTL.
+- The top's views (`make views-top`) have not been built from run 037's routed top.
 
 One item is open because `signoff` cannot judge it (the 'tool:' row `clock_net_transition`): its electrical
 check takes the transition limits from the SDC, and the installed timer ignores
 `set_max_transition -clock_path`, so sign-off holds clock-net pins to the data nets' 90 ps where the
-specification sets 60 ps (tried again on run 036's slice: a clock pin at 57.5 ps is not reported against
--clock_path 50). The SDC sets 90 ps on the design, the flow's clock structure and repairs work to 60 ps on
-the clock nets, and `make check-clock-transition-slice` and `-top` stand in for sign-off (run 036's slice:
-every clock pin at or under 57.5 ps). `make signoff` runs
-them among its own checks.
+specification sets 60 ps (tried again in run 037 on the small netlist of `make test-check-clock-transition`:
+clock pins at 369.4 ps are judged against 90 ps with `-clock_path 40`). The SDC sets 90 ps on the design,
+the flow's clock structure and repairs work to 60 ps on the clock nets, and `make check-clock-transition-slice`
+and `-top` stand in for sign-off: run 037's slice has every clock pin at or under 56.9 ps, and run 037's
+top has 333 of 14,128 clock pins over 60 ps (worst 437.3 ps). `make signoff` runs them among its own
+checks.
