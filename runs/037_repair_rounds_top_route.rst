@@ -53,7 +53,7 @@ estimate had no pin over 90 ps and its router no violation, but its new route le
 ``place11501/A`` at 123.2 ps, ``u_mem_geom.u_macro/addr_in[4]`` at 93.1 ps and ``place11249/A`` at
 90.6 ps (setup +10.8 ps, hold +5.6 ps). Each round routes every wire again, and the new detours decide
 which pins are slow, so the rounds do not converge. The final stage reads the second round (commit
-cf251cc).
+cf251cc), and the third round's stage is kept as ``flow/retired/eco_touch2.patch``.
 
 Sign-off of the slice
 ---------------------

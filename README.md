@@ -22,6 +22,8 @@ on the routed netlists. Every open item stands in `signoff/pending` with its fig
 affect chip integration are also listed in the TRS Integration Notes, section 10. The run records in
 `runs/` tell how each figure was reached.
 
+![trs_top after routing, run 037: the four slices across the north, the band with the cache macros below](runs/img/trs_top_final_run037.png)
+
 ## Targets and results
 
 Each figure names the run that gave it. Run records are in `runs/`.
@@ -59,6 +61,7 @@ Each figure names the run that gave it. Run records are in `runs/`.
 | `tests/cases/` | generated workloads and the failing inputs of the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/`, `mk/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, and their make rules |
+| `flow/retired/` | ECO stages that the present layout does not use, each as a patch that names the commit at which it runs (the third round of the slice's last repair, commit 85727cd, run 037) |
 | `scripts/` | the grade's kit derivation and the project's own checks |
 | `signoff/`, `designs/` | sign-off configuration and design descriptions of both levels; `signoff/pending` lists open items |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table (`design_review.rst`) and the integration notes (`integration.rst`) |
@@ -119,9 +122,8 @@ the check fails with the expected message.
 `build/` may be a link to a folder elsewhere. Stages rerun only when the content of their inputs changes.
 CI runs `.ci/run`: `make test`, the two `signoff run --only` commands above, the slice's flow through
 placement with `make check-floorplan CHECK_LEVELS=trs_slice`, the top's synthesis, and `signoff run --early`
-on the slice's global placement and the top's synthesized netlist. On a clean clone of commit 844fab8 with
-15 cores it took 12 min 2 s with all nine steps passing, run at low priority beside the top's route stage
-(run 036). The `lock`
+on the slice's global placement and the top's synthesized netlist. On a clean clone of commit 340f30b with
+15 cores and an empty HOME it took 11 min 43 s with all nine steps passing (run 037). The `lock`
 check reads N/A there, since a clone has no locked copies beside it.
 
 ## Status
